@@ -42,8 +42,9 @@ module clock_control (
   assign scan_phase = phase;
 
   // Open one group a phase in test mode, all of them otherwise
+  // The test reset closes every group, so that a reset of test_rst_n alone stops the shift clocks.
   for (genvar g = 0; g < 4; g++) begin : group
-    assign group_enable[g] = scan_mode ? (phase == 2'(g)) : 1'b1;
+    assign group_enable[g] = scan_mode ? (test_sync_rst_n && phase == 2'(g)) : 1'b1;
   end
 
   clock_gate u_group_gate0 (
