@@ -221,6 +221,16 @@ proc plan::layout {{report 0}} {
 
 # Return the scan group of a flop: the index of the group clock gate that its clock passes, or nothing
 # The trace climbs through buffers, inverters and the lane clock gates, and stops at a mux or a port.
+# Return the driving instance of a net, or nothing
+proc plan::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
 proc plan::clock_group {inst} {
   set iterm [$inst findITerm CLK]
   while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {

@@ -303,6 +303,31 @@ proc chain_targets {net} {
   return [expr {[llength $targets] == 1 ? [lindex $targets 0] : $targets}]
 }
 
+# Return the group clock gate that clocks an instance, through clock buffers, inverters and stage gates
+proc clock_group {inst} {
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set driver {}
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq {}} {
+      return {}
+    }
+    if {[regexp {u_group_gate(\d+)} [$driver getName] -> group]} {
+      return $group
+    }
+    switch -glob [[$driver getMaster] getName] {
+      sg13g2_*lgcp* {set iterm [$driver findITerm CLK]}
+      sg13g2_buf_* - sg13g2_inv_* {set iterm [$driver findITerm A]}
+      default {return {}}
+    }
+  }
+  return {}
+}
+
 # Check the scan chains: each scan_in reaches its scan_out through scan flops, and every scan flop is on one
 set scan_flops {}
 set stitched 0
@@ -322,6 +347,8 @@ if {$stitched == 0} {
 } else {
   set on_chain [dict create]
   set chains 0
+  set lengths {}
+  set group_sizes [dict create]
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> chain]} {
       continue
@@ -337,13 +364,36 @@ if {$stitched == 0} {
       }
       dict set on_chain [$flop getName] $chain
       incr length
+      set group [clock_group $flop]
+      dict incr group_sizes $group
+      if {$group ne $chain / 4} {
+        violation "scan flop [$flop getName] of chain $chain is clocked by group '$group', not [expr {$chain / 4}]"
+      }
+      set last $flop
       set step [chain_targets [[$flop findITerm Q] getNet]]
     }
     if {$step ne [list port "scan_out\[$chain\]"]} {
       violation "scan chain $chain from scan_in\[$chain\] ends at '$step' after $length flops, not at scan_out\[$chain\]"
     }
+    if {$length && [regexp -nocase {sync.*\[0\]} [$last getName]]} {
+      violation "scan chain $chain ends on a synchronizer's first stage, [$last getName]"
+    }
+    if {$length > 700} {
+      violation "scan chain $chain holds $length flops, over 700"
+    }
+    lappend lengths $length
     puts "Scan chain $chain: $length flops"
   }
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest - $shortest > 1} {
+    violation "scan chains of $shortest to $longest flops are not balanced within one flop"
+  }
+  set sizes [dict values $group_sizes]
+  if {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes] > 1} {
+    violation "scan groups of [join [lsort -integer $sizes] {, }] flops are not equal"
+  }
+  puts "Scan groups: [join [lmap group [lsort [dict keys $group_sizes]] {format "%s %d" $group [dict get $group_sizes $group]}] {, }] flops"
   foreach flop $scan_flops {
     if {![dict exists $on_chain [$flop getName]]} {
       violation "scan flop [$flop getName] is on no chain"
