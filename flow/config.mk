@@ -88,3 +88,33 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(OAM_FLOW_DIR)/,plan.tcl setup.
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(OAM_FLOW_DIR)/power_sources.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(OAM_FLOW_DIR)/global_place.tcl $(OAM_FLOW_DIR)/scan_chains.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(OAM_FLOW_DIR)/detail_place.tcl
+
+# Clock tree
+# The kit's fanout limit of 8 binds the tree as well, so clusters stay at 8 sinks and the trunks are
+# buffered every 100 um. Timing is repaired after the tree in clock_tree.tcl, once the port budgets have
+# been read again against the built tree.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(OAM_FLOW_DIR)/clock_tree.tcl
+export OAM_SDC_FILE = $(OAM_FLOW_DIR)/oam_flow.sdc
+$(STAGE_RESULTS)/4_1_cts.odb: $(OAM_FLOW_DIR)/clock_tree.tcl $(OAM_FLOW_DIR)/clock_balance.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(OAM_FLOW_DIR)/global_route.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(OAM_FLOW_DIR)/global_route.tcl
+
+# Filler goes in before detailed routing, without decap, so that the router sees every site taken.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export PRE_DETAIL_ROUTE_TCL = $(OAM_FLOW_DIR)/filler.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+$(STAGE_RESULTS)/5_2_route.odb: $(OAM_FLOW_DIR)/filler.tcl
+
+# Metal fill
+# TopMetal2 belongs to the chip, so the block's fill rules are the platform's less that layer.
+export FILL_CONFIG = $(WORK_HOME)/fill_rules.json
+$(WORK_HOME)/fill_rules.json: $(PLATFORM_DIR)/fill.json $(OAM_FLOW_DIR)/fill_rules.py
+	mkdir -p $(dir $@)
+	python3 $(OAM_FLOW_DIR)/fill_rules.py $< $@

@@ -1,7 +1,11 @@
 # Whitstable-OAM layout picture
 
-# Load the placed design
-read_db $::env(RESULTS_DIR)/3_place.odb
+# Load the placed design, or the stage given
+set stage 3_place
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
 
 # Show cells, macros, blockages and pins, without the power grid
 gui::set_display_controls "*" visible false
@@ -18,5 +22,5 @@ gui::set_display_controls "Misc/Scale bar" visible true
 # Save the whole block at about 2000 pixels across
 set die [[ord::get_db_block] getDieArea]
 set area [lmap dbu [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $dbu}]
-save_image -area $area -resolution [expr {[ord::dbu_to_microns [$die dx]] / 2000}] $::env(REPORTS_DIR)/3_place.png
-puts "Picture: $::env(REPORTS_DIR)/3_place.png"
+save_image -area $area -resolution [expr {[ord::dbu_to_microns [$die dx]] / 2000}] $::env(REPORTS_DIR)/$stage.png
+puts "Picture: $::env(REPORTS_DIR)/$stage.png"
