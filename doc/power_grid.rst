@@ -5,26 +5,32 @@ the chip and is not used. The grid stops at the notch.
 
 The straps are sized for the static drop. At an assumed 250 mW the core draws
 0.21 A a rail, 42 mA at each of five feed points, against 19 mV (1.6% of
-1.2 V). TopMetal1 at 10 um every 100 um a net spreads north and south at
+1.2 V). TopMetal1 at 5 um every 50 um a net spreads north and south at
 0.21 ohm a square, and Metal5 at 5 um every 50 um a net spreads east and west
 at 1.03 ohm a square. A feed point then sees about 0.47 ohm a square, and over
 the 520 um radius that it serves the drop is I R / 2 pi x ln(520 / 10), about
-12 mV. The Metal1 rails and the via stacks add under 1 mV. Power takes 20% of
-Metal5 and of TopMetal1.
+12 mV. Power takes 20% of Metal5 and of TopMetal1.
+
+The TopMetal1 pitch also sets how far a Metal1 rail runs to its next via
+stack. An earlier grid had 10 um straps every 100 um. In the channel between
+the transmit quad and the notch the VSS strap next to the quad ran over the
+macros' keep-out, where there are no rows, so 70 VSS rails there hung from a
+single via stack each, with 93 um of rail to their far end. Together with a
+fault of the analysis described below, that made the 100 mV step that the
+placed estimate showed on VSS. At 5 um every 50 um each
+rail meets both nets within 50 um, and no rail has a single stack.
 
 Each rail is fed at exactly five points, the landings of the chip's TopMetal2
 strap of that rail where it crosses the long arm, spread across its width.
 The power-grid step writes their coordinates (``power_sources.txt`` in the
-flow's results), and they are the sign-off power sources. In run trial2 they
-lie at y = 553.77 um, at x = 284.6, 884.6, 1,484.6, 2,084.6 and 2,584.6 um
-for VDD and 50 um beside them for VSS.
+flow's results), and they are the sign-off power sources. They lie at
+y = 553.77 um, at x = 297.1, 897.1, 1,447.1, 2,047.1 and 2,647.1 um for VDD
+and 25 um east of them for VSS.
 
-An estimate on the placed three-lane design of the layout flow's last run,
-at 140 mW with those five feed points, averaged 5.6 mV on VDD and 6.3 mV on
-VSS, near the derivation above. The worst points read 44 mV on VDD and
-145 mV on VSS. The VSS figure is a 100 mV step along one continuous rail in
-the channel east of the transmit quad, which is not understood yet and may
-be a break in the grid or an artefact of the analysis. Dense XOR clusters
-showed 40 to 50 mV in earlier runs, where the default activity is probably
-overstated. Both rest on typical SRAM power and are estimates, and the grid
-is to be reworked once the clock tree is built.
+Two faults of the flow's placed estimate were found while the grid was
+reworked. The resizer's buffers had no supply connection until the flow
+connected them after placement, so their current was missing. The drop
+analysis also cuts a rail where two cells' supply stubs are a few
+nanometres out of line, and models the sliver as a resistor of over 100 ohm,
+which overstates the drop wherever a rail is fed from one side only.
+Sign-off's own drop analysis is the figure of record (see the run records).

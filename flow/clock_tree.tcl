@@ -17,9 +17,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 
-# Legalize what the repair moved or added
+# Legalize what the repair moved or added, and connect its supplies
 detailed_placement
 check_placement -verbose
+global_connect
 report_wns -max
 report_tns -max
 report_wns -min

@@ -7,3 +7,6 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -max_passes 200
 # Legalize what the repair moved or added
 detailed_placement
 check_placement -verbose
+
+# Connect the supplies of the cells added here
+global_connect

@@ -12,14 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Size the straps for the static drop
 # At 250 mW the core draws 0.21 A a rail, 42 mA at each of its five feed points, against 19 mV (1.6% of 1.2 V).
-# TopMetal1 (0.021 ohm/sq), 10 um every 100 um a net, spreads north-south at 0.21 ohm/sq; Metal5 (0.103 ohm/sq),
+# TopMetal1 (0.021 ohm/sq), 5 um every 50 um a net, spreads north-south at 0.21 ohm/sq; Metal5 (0.103 ohm/sq),
 # 5 um every 50 um a net, spreads east-west at 1.03 ohm/sq. A feed point then sees about 0.47 ohm/sq, and over
-# the 520 um radius it serves the drop is I R / 2 pi x ln(520 / 10), about 12 mV. Metal1 rails between straps and
-# the via stacks add under 1 mV. Power takes 20% of Metal5 and of TopMetal1.
+# the 520 um radius it serves the drop is I R / 2 pi x ln(520 / 10), about 12 mV. Power takes 20% of Metal5 and
+# of TopMetal1.
+# The TopMetal1 straps come every 50 um rather than 10 um every 100 um, so that every Metal1 rail meets each net
+# within 50 um. With the wider pitch the rails in the channel beside the notch hung from one via stack each, 93 um
+# from their far end, and the placed shift-peak estimate read 30 mV on VSS there against 24 mV.
 set spread_width 5.0
 set spread_pitch 50.0
-set top_width 10.0
-set top_pitch 100.0
+set top_width 5.0
+set top_pitch 50.0
 
 # Build the core grid: Metal1 rails and TopMetal1 straps north-south
 # Four cuts a stack are plenty for a rail's current and leave Metal2 to Metal4 mostly free under the straps.

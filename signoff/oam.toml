@@ -4,9 +4,9 @@ include = "signoff/oam.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/oam/base/1_synth.v"
-odb = "build/flow/results/ihp-sg13g2/oam/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/oam/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/oam/lanes3/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/oam/lanes3/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/oam/lanes3/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -45,11 +45,25 @@ from = ["core_rst_n"]
 modes = ["func", "bist"]
 reason = "asserted asynchronously, released through the core reset synchronizer"
 
+# In test mode scan_mode bypasses the core reset synchronizers, and the tester holds core_rst_n
+# static through shift and capture
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["shift", "capture"]
+reason = "the core reset synchronizers are bypassed in test mode, where core_rst_n is a static tester input"
+
 [[crossing]]
 scheme = "reset"
 from = ["test_rst_n"]
 reason = "asserted asynchronously, released through the test-clock reset synchronizer"
 
+# Feed points: five a rail on the TopMetal1 straps across the long arm, as flow/power_sources.tcl
+# picks them (power_sources.txt in the flow's results)
 [power]
 workload = "test=workload"
 mode = "func"
+sources.VDD = [["TopMetal1", 297.1, 553.77], ["TopMetal1", 897.1, 553.77], ["TopMetal1", 1447.1, 553.77],
+  ["TopMetal1", 2047.1, 553.77], ["TopMetal1", 2647.1, 553.77]]
+sources.VSS = [["TopMetal1", 322.1, 553.77], ["TopMetal1", 872.1, 553.77], ["TopMetal1", 1472.1, 553.77],
+  ["TopMetal1", 2022.1, 553.77], ["TopMetal1", 2622.1, 553.77]]
