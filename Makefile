@@ -5,13 +5,16 @@
 # four-lane variant; VERILOG_FILES and FLOW_VARIANT point the flow at other sources.
 FLOW_WORK = $(CURDIR)/build/flow
 NUM_CORES ?= 8
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+FLOW_INPUTS = design.json $(wildcard rtl/*.sv flow/* constraints/*)
+ORFS = python3 flow/restamp.py $(FLOW_WORK)/stamps.json $(FLOW_INPUTS) >&2 && \
+  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
 FLOW_RESULTS = $(shell $(ORFS) print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
 FLOW_REPORTS = $(subst /results/,/reports/,$(FLOW_RESULTS))
 CHECK_BAD = $(FLOW_WORK)/check_bad
 
-.PHONY: synth floorplan place place-reports flow-ci flow-ci-bad check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place place-reports cts route layout layout-reports flow-ci flow-ci-bad \
+  check-floorplan check-floorplan-bad
 
 synth:
 	$(ORFS) synth
@@ -29,6 +32,22 @@ place-reports: $(FLOW_REPORTS)/3_place.png
 $(FLOW_REPORTS)/3_place.png: $(FLOW_RESULTS)/3_place.odb flow/place_report.tcl flow/picture.tcl
 	$(ORFS) run RUN_SCRIPT=flow/place_report.tcl RUN_LOG_NAME_STEM=3_place_report
 	$(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=3_place_picture OR_ARGS=-gui
+
+cts:
+	$(ORFS) cts
+
+route:
+	$(ORFS) route
+
+# Route, fill and stream the block, then report and picture it
+layout:
+	$(ORFS) finish
+	$(MAKE) --no-print-directory layout-reports
+
+layout-reports: $(FLOW_REPORTS)/6_final.png
+
+$(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.odb flow/picture.tcl
+	$(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_final_picture OR_ARGS=-gui PICTURE_STAGE=6_final
 
 # Run through global placement and check constraints, macros, supplies and clock cells
 flow-ci:
@@ -103,3 +122,123 @@ ci: test-model mutants flow-ci place early check-floorplan
 
 reset-x:
 	bash scripts/reset_x.sh
+
+# Own checks on the final layout
+# Each reads $(FLOW_RESULTS)/$(CHECK_STAGE).odb, and each -bad target shows its check failing on a damaged copy.
+OWN_CHECKS = $(CURDIR)/build/own_checks
+CHECK_STAGE ?= 6_final
+CHECK_CORNERS = slow typ fast
+CHECK_OPENROAD = openroad -exit -no_init -no_splash -threads 4
+
+.PHONY: own-checks own-checks-bad shift-sim shift-sim-bad check-shift-spread check-shift-spread-bad \
+  check-hold-area check-hold-area-bad check-utilization check-utilization-bad
+
+own-checks: shift-sim reset-x check-floorplan check-utilization check-hold-area check-shift-spread \
+  check-ir-shift check-tm2
+
+own-checks-bad: shift-sim-bad check-floorplan-bad check-utilization-bad check-hold-area-bad \
+  check-shift-spread-bad check-ir-shift-bad check-tm2-bad
+	bash scripts/reset_x.sh --bad
+
+# Shift a pattern through every chain of the final netlist
+shift-sim:
+	$(ORFS) finish
+	bash scripts/shift_sim.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+
+# Show the simulation failing: two scan links swapped, and one chain length wrong
+shift-sim-bad:
+	$(ORFS) finish
+	bash scripts/shift_sim.sh --bad $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+
+# Hold each shift clock's arrivals within 0.8 ns, one session a corner
+check-shift-spread:
+	$(ORFS) finish
+	status=0; for corner in $(CHECK_CORNERS); do \
+	  CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(CHECK_STAGE) CHECK_CORNER=$$corner CHECK_WORK=$(OWN_CHECKS) \
+	    $(CHECK_OPENROAD) scripts/shift_clock_spread.tcl || status=1; \
+	done; exit $$status
+
+# Show the check failing: four flops of shift group 1 clocked through four delay cells, at the fast corner
+check-shift-spread-bad:
+	$(ORFS) finish
+	CHECK_SOURCE=$(FLOW_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_shift_clock CHECK_STAGE=$(CHECK_STAGE) \
+	  $(CHECK_OPENROAD) scripts/make_bad_shift_clock.tcl
+	! CHECK_RESULTS=$(OWN_CHECKS)/bad_shift_clock CHECK_STAGE=$(CHECK_STAGE) CHECK_CORNER=fast \
+	  CHECK_WORK=$(OWN_CHECKS)/bad_shift_clock $(CHECK_OPENROAD) scripts/shift_clock_spread.tcl
+	@echo "check-shift-spread-bad: the check failed on the bad copy, as it must"
+
+# Hold the hold buffers under 8% of the standard-cell area
+check-hold-area:
+	$(ORFS) finish
+	CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_OPENROAD) scripts/hold_buffer_area.tcl
+
+# Show the check failing: unconnected delay cells named as hold buffers, up to 10% of the cell area
+check-hold-area-bad:
+	$(ORFS) finish
+	CHECK_SOURCE=$(FLOW_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_hold_buffers CHECK_STAGE=$(CHECK_STAGE) \
+	  $(CHECK_OPENROAD) scripts/make_bad_hold_buffers.tcl
+	! CHECK_RESULTS=$(OWN_CHECKS)/bad_hold_buffers CHECK_STAGE=$(CHECK_STAGE) \
+	  $(CHECK_OPENROAD) scripts/hold_buffer_area.tcl
+	@echo "check-hold-area-bad: the check failed on the bad copy, as it must"
+
+# Hold the utilization over the L to the target at the floorplan and to its band at the end
+check-utilization:
+	$(ORFS) finish
+	CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(CHECK_STAGE) CHECK_SETTINGS=flow/config.mk \
+	  $(CHECK_OPENROAD) scripts/utilization.tcl
+
+# Show the check failing: the die and the core of both copies grown 10% east and north
+check-utilization-bad:
+	$(ORFS) finish
+	CHECK_SOURCE=$(FLOW_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_utilization CHECK_STAGE=$(CHECK_STAGE) \
+	  $(CHECK_OPENROAD) scripts/make_bad_utilization.tcl
+	! CHECK_RESULTS=$(OWN_CHECKS)/bad_utilization CHECK_STAGE=$(CHECK_STAGE) CHECK_SETTINGS=flow/config.mk \
+	  $(CHECK_OPENROAD) scripts/utilization.tcl
+	@echo "check-utilization-bad: the check failed on the bad copy, as it must"
+
+# Hold the static drop at 1.25 times the scan-shift power to 2% a rail, fed at the five points a rail
+IR_CHECKS = $(CURDIR)/build/own_checks_ir
+KLAYOUT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
+
+.PHONY: check-ir-shift check-ir-shift-bad check-tm2 check-tm2-bad
+
+check-ir-shift:
+	$(ORFS) finish
+	IR_DATABASE=$(FLOW_RESULTS)/$(CHECK_STAGE).odb IR_OUT=$(IR_CHECKS) \
+	  $(CHECK_OPENROAD) scripts/ir_shift_peak.tcl
+
+# Show the check failing with the grid fed only at its westmost point a rail
+check-ir-shift-bad:
+	$(ORFS) finish
+	mkdir -p $(IR_CHECKS)/bad
+	awk '!seen[$$1]++' $(FLOW_RESULTS)/power_sources.txt > $(IR_CHECKS)/bad/power_sources.txt
+	! IR_DATABASE=$(FLOW_RESULTS)/$(CHECK_STAGE).odb IR_SOURCES=$(IR_CHECKS)/bad/power_sources.txt \
+	  IR_OUT=$(IR_CHECKS)/bad $(CHECK_OPENROAD) scripts/ir_shift_peak.tcl
+	@echo "check-ir-shift-bad: the check failed with one feed point a rail, as it must"
+
+# Check TM2.bR, the 5 um space beside wide TopMetal2 lines, on the final GDS
+check-tm2:
+	$(ORFS) finish
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(FLOW_RESULTS)/6_final.gds
+
+# Show the check failing on wide lines 3 um apart, and passing at 6 um, on a 40 um run and on narrow lines
+check-tm2-bad:
+	$(KLAYOUT_PYTHON) tests/cases/tm2_spacing_cases.py $(IR_CHECKS)/tm2_cases
+	! $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(IR_CHECKS)/tm2_cases/fail_wide_3um.gds
+	for name in pass_wide_6um pass_wide_3um_short_run pass_narrow_3um; do \
+	  $(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(IR_CHECKS)/tm2_cases/$$name.gds || exit 1; \
+	done
+	@echo "check-tm2-bad: the check failed at 3 um and passed the sanity cases, as it must"
+
+# Sign-off
+# Rebuild the layout from the checkout, run every check of signoff and then the project's own checks. Every
+# step runs even after an earlier one fails, and the target fails if any did. signoff itself exits 0 on
+# SIGNOFF OPEN, when all that failed is listed in signoff/pending.
+.PHONY: signoff
+
+signoff:
+	$(MAKE) --no-print-directory layout
+	status=0; \
+	signoff run signoff/oam.toml || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
