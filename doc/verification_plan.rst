@@ -95,3 +95,55 @@ of mark structures are declared packed, a two-index select in the crossbar
 is written as a shift, and two enumerated assignments get a cast. A run
 with one reset removed from the copy (``scripts/reset_x.sh --bad``) fails on
 ``cfg_out_valid``.
+
+Layout checks
+~~~~~~~~~~~~~
+
+``signoff`` judges timing, layout, power, drop, DRC and LVS. The project's own
+scripts cover the targets that it does not measure. ``make signoff`` runs them
+all after ``signoff``, and ``make own-checks-bad`` runs each one on a damaged
+copy, where it must fail.
+
+======================= ============================================ ============================================
+Check (make target)     What it holds                                Bad input
+======================= ============================================ ============================================
+``shift-sim``           A pattern shifted through every chain of the Two scan links swapped, one chain length
+                        final netlist in Verilator, checked bit for  wrong in the chain file
+                        bit at ``scan_out``, with ``scan_en``
+                        changed only while ``test_clk`` is stopped
+``reset-x``             No control output unknown after reset, in    One reset removed
+                        Icarus from an all-X start
+``check-floorplan``     Utilization, notch, macro orientation, pin   One macro turned R90, TopMetal2 named as a
+                        edges, routing layers, chains balanced       routing layer, one flop moved to another
+                        within one flop and on their own group       group
+``check-utilization``   Utilization over the L, 52% +/- 2 at the     Die and core grown 10%
+                        floorplan
+``check-hold-area``     Hold buffers under 8% of the cell area       Extra cells named as hold buffers
+``check-shift-spread``  Each shift clock's arrivals within 0.8 ns,   Four flops clocked through delay cells
+                        at the slow, typical and fast corners
+``check-ir-shift``      Static drop at 1.25 times the scan-shift     Each rail fed at one point only
+                        peak within 24 mV a rail
+``check-tm2``           No TopMetal2 line closer than 5 um to a      Two wide lines 3 um apart over 100 um
+                        wide one over 50 um (TM2.bR)
+======================= ============================================ ============================================
+
+The SDC sets no clock slew limit, so no clock-pin slew script is needed.
+``signoff`` holds clock-pin slew at the typical corner itself.
+
+Limits of these checks:
+
+- The shift simulation has no delays and Verilator has no X, so every flop
+  and latch starts at a random value instead. The SRAMs are stubs that read
+  zero, so the simulation does not show that their enables stay low in test
+  mode.
+- The spread check uses the late arrival at both ends, with the SDC's 5%
+  derate, so it reads about 5% high. SRAM clock pins count as sinks.
+- The hold-buffer check finds hold buffers by the resizer's names
+  (``hold`` and a number).
+- The drop check drives every data input and every scan flop at a toggle
+  rate of one half a shift cycle, at the typical corner, and scales the drop
+  by 1.25, since static drop is linear in current. The analysis cuts a rail
+  where two cells' supply stubs are a few nanometres out of line and models
+  the sliver as a large resistor, so figures are high where a rail is fed
+  from one side only.
+- The TopMetal2 check does not exclude inductor regions.

@@ -3,9 +3,16 @@
 include = "signoff/oam.limits.toml"
 design = "design.json"
 
+# Time-outs at three times the default, for about 50,000 cells and eleven macros
+patience = 3
+
+# The flow's stage to judge; an earlier one (-D stage=3_place) for the logic checks while the layout runs
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/oam/lanes3/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/oam/lanes3/6_final.odb"
+odb = "build/flow/results/ihp-sg13g2/oam/lanes3/$stage.odb"
 gds = "build/flow/results/ihp-sg13g2/oam/lanes3/6_final.gds"
 
 [[macro]]
@@ -30,6 +37,13 @@ sdc = ["constraints/capture.sdc"]
 [[mode]]
 name = "bist"
 sdc = ["constraints/bist.sdc"]
+
+# Stamp bits that never change
+[[allow]]
+what = "constant_output"
+names = ["qm_rx_stamp[30]", "qm_rx_stamp[31]", "qm_rx_stamp[126]", "qm_rx_stamp[127]", "qm_rx_stamp[222]",
+  "qm_rx_stamp[223]"]
+reason = "bits 31 and 30 of each lane's nanoseconds field: the time of day wraps nanoseconds at 10^9, below 2^30"
 
 # Scan stitched by the flow
 [[inserted]]
