@@ -10,7 +10,8 @@ bench=$root/tests/scan
 label=shift_sim
 threads=4
 
-# Check a netlist with two scan links swapped and a chain file with one length wrong with --bad, both must FAIL
+# Check a chain file with one length wrong, a netlist with two scan links swapped and a netlist whose group
+# gate 0 ignores the test reset with --bad, all must FAIL
 bad=0
 if [ "${1:-}" = "--bad" ]; then
   bad=1
@@ -151,6 +152,25 @@ changed=$(diff "$netlist" "$bad_netlist" | grep -c '^>')
 [ "$changed" -eq 2 ] || fail "bad netlist not made, $changed lines changed instead of 2"
 echo "$label: scan inputs of the flops at position $position of chains 4 and 5 swapped in $bad_netlist"
 
+# Make a netlist whose group gate 0 opens on scan_phase 0 alone. This is the enable the gate had in test mode
+# before the test reset closed it, so group 0 shifts on every test_clk edge while the reset is held.
+gate_netlist=$bad_dir/gate_netlist.v
+awk '
+  /^ [A-Za-z]/ {
+    instance = $2
+    gsub(/\\/, "", instance)
+  }
+  instance == "u_clock_control.u_group_gate0.u_cell" && sub(/\.GATE\([^)]*\)/, ".GATE(~(scan_phase[0] | scan_phase[1]))") {
+    found = 1
+  }
+  { print }
+  END {
+    exit !found
+  }' "$netlist" > "$gate_netlist" || fail "bad netlist not made, GATE of u_clock_control.u_group_gate0.u_cell not found"
+changed=$(diff "$netlist" "$gate_netlist" | grep -c '^>')
+[ "$changed" -eq 1 ] || fail "bad netlist not made, $changed lines changed instead of 1"
+echo "$label: GATE of u_clock_control.u_group_gate0.u_cell driven by scan_phase == 0 alone in $gate_netlist"
+
 # Run both, each must fail on the chains that were changed
 build_model "$netlist" "$work/model" || fail "verilator could not build the model, see $work/model/build.log"
 if simulate "$work/model" "$bad_chains" "$bad_dir/chains_run.log"; then
@@ -166,4 +186,14 @@ for chain in 4 5; do
   grep -q "^shift_sim: chain  $chain .*FAIL" "$bad_dir/netlist_run.log" || fail "the bench did not fail on chain $chain"
 done
 echo "$label: the bench failed on the swapped links, as it must"
-echo "$label: PASS, both bad inputs were caught"
+build_model "$gate_netlist" "$bad_dir/gate_model" \
+  || fail "verilator could not build the bad model, see $bad_dir/gate_model/build.log"
+if simulate "$bad_dir/gate_model" "$chains" "$bad_dir/gate_run.log"; then
+  fail "the bench passed with group 0 clocked during the test reset"
+fi
+for chain in 0 1 2 3; do
+  grep -q "^shift_sim: chain  $chain group 0 test reset, .*FAIL" "$bad_dir/gate_run.log" \
+    || fail "the bench did not fail the test reset on chain $chain"
+done
+echo "$label: the bench failed on group 0 shifting during the test reset, as it must"
+echo "$label: PASS, all three bad inputs were caught"

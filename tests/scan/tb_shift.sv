@@ -110,6 +110,7 @@ module tb_shift;
   int    failed_chains;
   int    compared_bits;
   int    reset_at;
+  int    stopped_at [GROUPS];
   int    restart_edge;
   logic [15:0] held;
   int    held_changes [CHAINS];
@@ -277,10 +278,12 @@ module tb_shift;
 
   // Return how many shifts early the chain's contents come out after the test reset, or -1
   function automatic int shifts_during_reset(input int k);
+    int first;
+    first = stopped_at[k / CHAINS_PER_GROUP];
     for (int lost = 1; lost <= TEST_RESET_CYCLES + RESTART_LIMIT; lost++) begin
       int i;
       i = 0;
-      while (i < length[k] - lost && observed[k][reset_at + i] == pattern[k][reset_at + i + lost - length[k]]) begin
+      while (i < length[k] - lost && observed[k][first + i] == pattern[k][first + i + lost - length[k]]) begin
         i++;
       end
       if (i == length[k] - lost) begin
@@ -291,12 +294,14 @@ module tb_shift;
   endfunction
 
   task automatic check_reset(input int k);
+    int first;
     int wrong;
     int lost;
     string result;
 
+    first = stopped_at[k / CHAINS_PER_GROUP];
     wrong = 0;
-    for (int j = reset_at; j < reset_at + length[k]; j++) begin
+    for (int j = first; j < first + length[k]; j++) begin
       if (observed[k][j] != pattern[k][j - length[k]]) begin
         wrong++;
       end
@@ -344,6 +349,9 @@ module tb_shift;
     int          edge_count;
     logic [15:0] strobed;
 
+    for (int g = 0; g < GROUPS; g++) begin
+      stopped_at[g] = done[g];
+    end
     held = scan_out;
     noise = 32'h68e3_1da4;
     #(STROBE);
@@ -352,8 +360,8 @@ module tb_shift;
     noise ^= noise >> 17;
     noise ^= noise << 5;
     scan_in = noise[31:16];
-    $display("shift_sim: test_rst_n low at %0.1f ns after %0d shifts per chain, for %0d test_clk cycles",
-             $realtime, reset_at, TEST_RESET_CYCLES);
+    $display("shift_sim: test_rst_n low at %0.1f ns after %0d shifts of group 0, for %0d test_clk cycles",
+             $realtime, stopped_at[0], TEST_RESET_CYCLES);
     #(STROBE);
     check_held("just after test_rst_n fell");
     #(HALF_PERIOD - 3 * STROBE);
