@@ -4,7 +4,7 @@
 # ORFS runs each stage from flow/config.mk and keeps its databases in build/flow. LANES=4 selects the
 # four-lane variant; VERILOG_FILES and FLOW_VARIANT point the flow at other sources.
 FLOW_WORK = $(CURDIR)/build/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 14
 FLOW_INPUTS = design.json $(wildcard rtl/*.sv flow/* constraints/*)
 ORFS = python3 flow/restamp.py $(FLOW_WORK)/stamps.json $(FLOW_INPUTS) >&2 && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \

@@ -105,12 +105,11 @@ $(STAGE_RESULTS)/4_1_cts.odb: $(OAM_FLOW_DIR)/clock_tree.tcl $(OAM_FLOW_DIR)/clo
 export PRE_GLOBAL_ROUTE_TCL = $(OAM_FLOW_DIR)/global_route.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(OAM_FLOW_DIR)/global_route.tcl
 
-# Filler goes in before detailed routing, without decap, so that the router sees every site taken.
+# Filler, without decap, goes in after detailed routing. Placed before it, it left the router's antenna
+# repair no site for its diodes, and detailed placement stopped the stage (DPL-0036, 473 diodes).
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
-export PRE_DETAIL_ROUTE_TCL = $(OAM_FLOW_DIR)/filler.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-$(STAGE_RESULTS)/5_2_route.odb: $(OAM_FLOW_DIR)/filler.tcl
 
 # Metal fill
 # TopMetal2 belongs to the chip, so the block's fill rules are the platform's less that layer.
