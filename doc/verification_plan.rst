@@ -18,7 +18,10 @@ contention       Every lane on one bank, back-to-back updates of one counter,
                  and a configuration read queued behind a sustained full load.
                  Rounds of updates that start together on each bank, read
                  between rounds, with every count checked against the
-                 round-robin order.
+                 round-robin order. Counters on every bank preloaded one
+                 update short of a carry (at 0xFF, 0xFFFF, 0xFFFFFF,
+                 0x7FFFFFFF and the wrap), so that carries come through the
+                 result register, both history registers and the read word.
 gaps             Random gaps inside frames, lengths whose FCS straddles two
                  beats, frames with a bad FCS. Long stamped frames followed by
                  runts and short stamped frames on one counter.
@@ -75,6 +78,21 @@ Field write without its count (lane 1)     The count returns by t + LANES + 4 an
                                            later.
 BIST address not cleared in CLEAR          CLEAR is entered only from IDLE or reset, where
                                            the address is already zero.
+========================================== ==================================================
+
+The draw after the test-reset change in clock control (commit 0149c52) still
+met both bars, with two more survivors:
+
+========================================== ==================================================
+Survivor                                   State
+========================================== ==================================================
+``field_mark`` of lane 0 never reset       Not analysed. The marks shift through the lane in
+                                           L cycles, while the lanes stay not ready for the
+                                           512-cycle sweep after reset, which suggests that
+                                           no output can show it.
+One carry term of the receive bank 0       Caught, in a second run of the mutants check,
+history incrementer inverted               since the contention run preloads counters next
+                                           to carry boundaries (see the run table).
 ========================================== ==================================================
 
 With random register start states, the RTL assertion in the stamp queue can

@@ -2361,8 +2361,97 @@ module tb_oam;
     settle_counters();
   endtask
 
+  // Counters one update short of a carry on every bank, in both directions. In the trace 'A' to 'D' start a loss
+  // measurement frame on the counters of priorities 4 to 7 and '.' idles, and each counter's last update carries.
+  // No two frames start together, so every update is granted two cycles after its start: A carries from R, B
+  // from H1 and C from H2 past an update of another word, and D from the word read from the macro.
+  task automatic play_carry(bit [31:0] boundary);
+    string trace;
+    int carrying[4];
+    bit [31:0] preload[4];
+    int period;
+    int free[LANES];
+    int last_start[LANES];
+    int planned[$];
+    Frame started[$];
+    CfgRequest last;
+    trace = "AAA.BCB.C.D";
+    carrying = '{0, 0, 0, 0};
+    for (int p = 0; p < trace.len(); p++)
+      if (trace[p] != ".")
+        carrying[trace[p] - "A"]++;
+    period = trace.len() + SOP_SPACING;
+    foreach (preload[c])
+      preload[c] = boundary - 32'(carrying[c] - 1);
+    note($sformatf("carry at 0x%08x: trace '%s' on banks 0 to 3 in both directions, counters from 0x%08x",
+                   boundary, trace, preload[0]));
+
+    // Preload every counter of the trace
+    for (int d = 0; d < 2; d++)
+      for (int bank = 0; bank < 4; bank++)
+        for (int c = 0; c < 4; c++) begin
+          last = counter_write(d, (8 + bank) * 8 + 4 + c, preload[c]);
+          cfg_send(last);
+        end
+    cfg_wait(last);
+
+    // Start the trace on each bank in turn, lanes taken in order of their last start
+    foreach (free[l]) begin
+      free[l] = 0;
+      last_start[l] = -SOP_SPACING;
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      int updates[4];
+      updates = '{0, 0, 0, 0};
+      for (int p = 0; p < trace.len(); p++) begin
+        int at;
+        int lane;
+        int c;
+        int mep;
+        int beats;
+        if (trace[p] == ".")
+          continue;
+        at = bank * period + p;
+        c = int'(trace[p] - "A");
+        mep = 8 + bank;
+        lane = 0;
+        for (int l = 1; l < LANES; l++)
+          if (last_start[l] < last_start[lane])
+            lane = l;
+        if (at - last_start[lane] < SOP_SPACING)
+          fail($sformatf("bench: carry trace '%s' starts frames on one lane less than four cycles apart", trace));
+        updates[c]++;
+        for (int d = 0; d < 2; d++) begin
+          Frame frame;
+          int none[$];
+          frame = cfm_frame((p + d) % 2 == 0 ? OPCODE_LMM : OPCODE_LMR, mep % 8, none, 64, 1'b0, mep, 4 + c);
+          frame.gaps[0] = at - free[lane];
+          frame.count_known = 1'b1;
+          frame.count_expected = preload[c] + 32'(updates[c]);
+          frame.note = {frame.note, $sformatf(", carry trace '%s' position %0d", trace, p)};
+          send(d, lane, frame);
+          started.push_back(frame);
+          planned.push_back(at);
+          beats = frame.beats();
+        end
+        free[lane] = at + beats;
+        last_start[lane] = at;
+      end
+    end
+    drain();
+
+    // Confirm the spacing that the trace relies on
+    foreach (started[i])
+      if (started[i].accepted_cycle - started[0].accepted_cycle != planned[i] - planned[0])
+        fail($sformatf("bench: carry trace frame '%s' started %0d cycles after the first, planned %0d",
+                       started[i].note, started[i].accepted_cycle - started[0].accepted_cycle,
+                       planned[i] - planned[0]));
+    settle_counters();
+  endtask
+
   task automatic run_contention();
     Scene scenes[$];
+    bit [31:0] boundaries[$];
     start_up();
 
     // Scenes: lanes 0 to 2, configuration, repeats, egress, ingress. A counter-bank trace becomes one
@@ -2393,6 +2482,12 @@ module tb_oam;
       play_scene(scenes[i]);
     for (int bank = 0; bank < 4; bank++)
       play_rounds(bank);
+
+    // Counts one update short of a carry
+    boundaries = {32'h0000_00FF, 32'h0000_FFFF, 32'h00FF_FFFF, 32'h7FFF_FFFF, 32'hFFFF_FFFF};
+    foreach (boundaries[i])
+      play_carry(boundaries[i]);
+    note($sformatf("carries checked at %0d boundaries on all eight banks", boundaries.size()));
     finish_run();
   endtask
 
