@@ -242,3 +242,11 @@ signoff:
 	signoff run signoff/oam.toml || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
+
+# Hand-off
+# The chain and phase definitions come from the flow's scan step; the copy in handoff/ is committed.
+.PHONY: handoff
+
+handoff:
+	$(ORFS) finish
+	cp $(FLOW_RESULTS)/scan_chains.txt handoff/scan_chains.txt

@@ -23,8 +23,9 @@ Notch                               1,024.80 by 733.32 um, from x 1,902.72
                                     and y 1,096.20 um
 =================================== ===========================================
 
-The outline is not frozen yet. It moves a little with every RTL change until
-RTL freeze.
+The outline is frozen with the RTL at commit 0149c52, and the run on it
+(lanes3) gives the same die and notch with 0.993 mm2 of standard cells, for
+51.9% over the 4.522 mm2 L core.
 
 The eight banks form two quads, one a direction. A quad is two macros facing
 down (R0, pins at the bottom) over a spine, and two facing up (MX) under it,

@@ -429,7 +429,9 @@ Group *g* is clocked on every rising edge of ``test_clk`` at which
 group (chains ``4g`` to ``4g + 3`` to group *g*). Scan inputs of group *g*
 must be stable from 16 ns before to 0 ns after that group's edge. Change
 ``scan_en`` only while ``test_clk`` is stopped for at least 40 ns. The chain
-definitions are handed over with the netlist.
+and phase definitions are handed over with the netlist in
+``handoff/scan_chains.txt``, which the layout flow writes: one line a phase
+and a chain, then every flop of each chain in order from ``scan_in``.
 
 Memory BIST runs when ``mbist_en`` rises with ``scan_mode`` low. It tests
 every macro in parallel with a March C- algorithm and raises ``mbist_done``

@@ -291,6 +291,27 @@ Egress latency                   the same for every frame, 14 cycles or
 With ``L = LANES + 9`` the egress latency is 12 cycles at three lanes, of
 which ``LANES - 1`` cycles are the reserve for bank contention.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 0149c52, the last commit that changed ``rtl/``.
+The layout run on it (run lanes3 in the run records) gives these figures:
+
+================================ ==========================================
+Quantity                         At freeze
+================================ ==========================================
+Utilization over the L           51.9% at the floorplan stage (cells 0.993
+                                 and macros 1.354 mm2 over 4.522 mm2)
+Die                              2,927.52 by 1,829.52 um
+Notch                            1,024.80 by 733.32 um, from x 1,902.72 and
+                                 y 1,096.20 um
+Flops                            10,669 in scan chains, 4 more on
+                                 ``test_clk``
+================================ ==========================================
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, named in its commit.
+
 Verification
 ------------
 

@@ -1,10 +1,15 @@
 Runs
 ====
 
-One row a run that decided something. Slack is at the slow corner
-(1.08 V, 125 C) in the flow's constraints, with ideal clocks and placement
-parasitics. Overflow is the global-route estimate at placement. Area is the
-standard-cell area from synthesis (the macros add 1.354 mm2).
+One row a run that decided something. Up to the CI rehearsal, slack is at
+the slow corner (1.08 V, 125 C) in the flow's constraints, with ideal clocks
+and placement parasitics, and overflow is the global-route estimate at
+placement. Later rows give the flow's own figures at the stage named, with
+propagated clocks and that stage's parasitics (hold at the fast corner, with
+the flow's 0.05 ns margin for f3cd1d7), except the last row, whose slack is
+sign-off's: functional mode, extracted parasitics, worst corner. Area is the
+standard-cell area from synthesis up to the CI rehearsal and sign-off's cell
+area in the last row (the macros add 1.354 mm2).
 
 ================== ========== ========= ============ ========= ======== ===== ==========
 Run                Stage      WNS (ns)  TNS (ns)     Hold (ns) Overflow DRC   Area (mm2)
@@ -16,6 +21,12 @@ trial2             placement  -0.07     -0.70        -0.54     506      \-    0.
 ci-a7adc48         placement  -1.36     -497         -0.54     471      \-    0.91
 trial3             placement  -0.07     -0.70        -0.54     506      \-    0.91
 ci rehearsal       placement  -0.07     -0.70        -0.54     \-       \-    0.91
+explore            global rte 0.00      0.00         0.00      not conv \-    \-
+scantest           global pl  \-        \-           \-        \-       \-    \-
+ctstest            tree       0.00      0.00         0.00      \-       \-    \-
+gates              tree       -0.64     -11.97       0.00      \-       \-    \-
+lanes3 (f3cd1d7)   det. route -0.18     -0.2         -0.40     0        0     \-
+lanes3 (580c211)   GDS        -0.17     -0.17        -0.50     0        open  1.32
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The last row is ``bash .ci/run`` on a clean clone of the commit that points

@@ -74,6 +74,17 @@ hold violation, with 202 repair buffers and 228 hold buffers. On the RTL
 groups (run explore, commit 8e22817's placement) the same step needed 1,245
 hold buffers, since each lane's clock then spanned the die.
 
+Group gates at their regions' centres (rejected)
+------------------------------------------------
+
+The group gates stay in clock control, in the south corridor, so each
+group's tree starts with a long trunk to its region. Run gates placed each
+gate at the centre of its group's flops before the tree (from (1759, 1159)
+um for group 0 to (2019, 595) um for group 3) and built the tree on the
+same placement as the main run. After the tree's repair it had setup WNS
+-0.64 ns and needed 1,862 hold buffers, against WNS 0 and 317 hold buffers
+with the gates left in place, so the idea was dropped.
+
 Global routing
 --------------
 

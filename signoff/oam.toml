@@ -75,7 +75,7 @@ reason = "asserted asynchronously, released through the test-clock reset synchro
 # Feed points: five a rail on the TopMetal1 straps across the long arm, as flow/power_sources.tcl
 # picks them (power_sources.txt in the flow's results)
 [power]
-workload = "test=workload"
+workload = "test=workload,verilator+quiet"
 mode = "func"
 sources.VDD = [["TopMetal1", 297.1, 553.77], ["TopMetal1", 897.1, 553.77], ["TopMetal1", 1447.1, 553.77],
   ["TopMetal1", 2047.1, 553.77], ["TopMetal1", 2647.1, 553.77]]
