@@ -26,7 +26,7 @@ scantest           global pl  \-        \-           \-        \-       \-    \-
 ctstest            tree       0.00      0.00         0.00      \-       \-    \-
 gates              tree       -0.64     -11.97       0.00      \-       \-    \-
 lanes3 (f3cd1d7)   det. route -0.18     -0.2         -0.40     0        0     \-
-lanes3 (580c211)   GDS        -0.17     -0.17        -0.50     0        open  1.32
+lanes3 (580c211)   GDS        -6.87     -530.7       -0.52     0        13227 1.32
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The last row is ``bash .ci/run`` on a clean clone of the commit that points
@@ -44,8 +44,16 @@ TopMetal2 checked, 16 chains of 640 to 675 flops. ``make check-floorplan-bad``
 turns one macro to R90 and names TopMetal2 as the top routing layer in a copy
 of the settings, and the check reported 4 violations there, as it must.
 
+The last row's DRC count is the finished part of the sign-off deck (two
+parts were stopped unfinished); its TNS is the setup TNS of the functional
+mode at the slow corner.
+
 Records:
 
 - synthesis-lanes.rst: three against four lanes, and the choice of three.
 - placement-trials.rst: from the first placed run to trial2, the causes of
   the worst paths and their fixes.
+- scan-and-clock-tree.rst: scan groups by region, balanced chains, the
+  stage-gate balancing of the tree, and the global-routing derating.
+- power-grid.rst: the VSS step beside the notch and the strap pitch.
+- routing.rst: global and detailed routing of lanes3 and its sign-off.

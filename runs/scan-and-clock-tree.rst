@@ -25,13 +25,13 @@ commit 8e22817's floorplan with the new script) printed::
     Scan chain  3, group 0:   666 flops in 32 um bands, ...
     Scan chain 15, group 3:   666 flops in 45 um bands, ...
 
-================== ====================== ======================
-Figure             RTL groups (trial3)    Groups by region
-================== ====================== ======================
-Group flops        2,700 2,700 2,700 2,569 2,667 2,667 2,668 2,667
-Chain flops        640 to 675             666 to 667
-Chains checked     16                     16
-================== ====================== ======================
+================== ========================= =========================
+Figure             RTL groups (trial3)       Groups by region
+================== ========================= =========================
+Group flops        2,700 2,700 2,700 2,569   2,667 2,667 2,668 2,667
+Chain flops        640 to 675                666 to 667
+Chains checked     16                        16
+================== ========================= =========================
 
 The floorplan check (``make check-floorplan``) now also holds the chains
 within one flop, at most 700 flops, each chain on its own group's clock,

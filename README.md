@@ -8,48 +8,72 @@ receive count and time of day of incoming ones to the queue manager. It is
 one flat block in IHP SG13G2 at 115 MHz with three stamping lanes, eight
 counter-bank SRAMs and three context SRAMs.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture is the placed design of run trial2 (runs/placement-trials.rst).
+The picture is the routed, filled block of run lanes3 (runs/routing.rst).
 
 ## Targets and results
 
-Figures come from commit b8bd93a (RTL and flow as in run trial3) unless a row
-says otherwise. The design is placed, not routed, and not signed off.
+Figures come from run lanes3: the flow of commit 580c211 on the RTL frozen
+at commit 0149c52, judged by `signoff run signoff/oam.toml` (signoff 1.6d)
+and the project's own checks. The block is routed and streamed, and it is
+not signed off. The sign-off run was stopped when two parts of the DRC deck
+had not finished after 76 minutes, so it gave no verdict and wrote no
+`runs/signoff.csv`; every other check reported, and each miss is listed in
+`signoff/pending` (runs/routing.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | placed WNS -0.07 ns, TNS -0.70 ns | trial3, flow constraints, ideal clocks |
-| Hold, after the tree | no violation | not measured (no clock tree yet) | |
-| Lane latency | the same for every frame, at most 14 cycles | 12 cycles, spread 0 | `signoff --only bench`, every run |
+| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | WNS -6.87 ns in func (560 endpoints), -0.17 ns at typical (open) | signoff, slack |
+| Hold | no violation | WNS -0.52 ns at slow and -0.43 ns at fast in func (126 endpoints at fast; open) | signoff, slack |
+| Scan modes | shift and capture closed | shift setup -13.1 ns on functional ports, recovery -2.67 ns (open) | signoff, slack |
+| Lane latency | the same for every frame, at most 14 cycles | 12 cycles, spread 0 | signoff, bench |
 | Lane throughput | one beat a cycle | 1.000 beats a cycle | bench workload run |
-| Flops | at most 11,200 (16 chains of 700) | 10,673 | trial3 synthesis |
-| Instances | about 30,000 (ceiling 60,000) | about 48,500 placed | trial3 |
-| Utilization at RTL freeze | 52% over the L | outline derived at 52% (not frozen) | trial3 floorplan |
-| Port budgets and uncertainty | as the limits give | met in every mode but `scan_phase` in shift and capture | `signoff --early` on trial2 |
-| Static IR drop | 1.6% (19 mV) a rail at the workload | estimate averaging 5.6 mV VDD and 6.3 mV VSS, worst 44 and 145 mV (open) | layout flow, placed, 140 mW |
-| Hold buffers | under 8% of cell area | not measured | |
-| Shift clock arrivals | within 0.8 ns | not measured (no tree) | |
-| Mutants | 26 of 30 and 14 of 20 | passed | `signoff --only mutants` |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | `signoff --only coverage` |
+| Flops | at most 11,200 (16 chains of 700) | 10,669 in 16 chains of 666 and 667, 4 on `test_clk` | `make check-floorplan` |
+| Shift simulation | every chain shifts | 16 chains, 21,347 bits, and a test reset stops all of them | `make shift-sim` |
+| Instances | about 30,000 (ceiling 60,000) | within the ceiling (signoff, size) | signoff |
+| Utilization at RTL freeze | 52% over the L | 51.9% at the floorplan, 59.4% routed | `make check-utilization` |
+| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | 1.19% (14.3 mV) at 165.8 mW | signoff, ir (estimate: typical-only SRAM power) |
+| Static IR drop, shift | 24 mV a rail at 1.25 times the shift peak | 17.2 mV VDD, 18.8 mV VSS at 113 mW | `make check-ir-shift` |
+| Hold buffers | under 8% of cell area | 5.15% | `make check-hold-area` |
+| Shift clock arrivals | within 0.8 ns | 0.75 ns at fast, 1.13 ns at slow for shift_clk3 (open) | `make check-shift-spread` |
+| Routing, antennas, LVS | clean | 0 router markers and antennas; one VDD-VSS short on Metal5 (open) | signoff, routing, antenna, lvs |
+| DRC | clean, no waiver | 10,528 TV1.b, 2,444 TV1.a and 255 M5.b markers where the two grids' via arrays overlap in the finished parts of the deck (open; two parts were stopped unfinished) | signoff, drc |
+| TopMetal2 | none in the block | 0 shapes | `make check-tm2` |
+| Mutants | 26 of 30 and 14 of 20 | passed | signoff, mutants |
+| Coverage | 90% of lines and branches | passed (in CI) | signoff, coverage |
 
 ## Status
 
-Closed: the specification and interface, the design review with the second
-round of cases, the Murphi models of the counter bank, the Python reference
-model, the full RTL at three lanes, the self-checking bench (twelve runs,
-passing under sign-off), coverage, mutants, the mode constraints, the layout
-flow through placement with its floorplan check, and the four-state reset
-simulation in Icarus (`make reset-x`, on a copy of the RTL with four
-constructs rewritten for Icarus). Placed timing is within the 5% bar.
+Closed: the specification and interface, the design review, the Murphi
+models, the Python reference model, the RTL (frozen at commit 0149c52), the
+self-checking bench with coverage and mutants in CI, the mode constraints,
+the layout flow from synthesis to GDS with scan groups formed by region and
+chains balanced within one flop, and the project's own checks, each seen to
+fail on a bad input. In run lanes3 signoff passed lock, design, bench,
+coverage, mutants, size, structure, equivalence with the synthesized
+netlist, crossings, placement, macros, grid, antennas, parasitics, corners,
+constraints, power and the functional IR drop, and the own checks passed
+but for the shift-clock spread.
 
-Open, each listed in `signoff/pending`: the clock tree, routing, GDS and every
-sign-off check that needs them, the scan shift simulation and the project's
-other own scripts, and the IR drop, which the placed estimate puts over
-budget. The `scan_phase` port changes every 10 ns, so it cannot meet the
-16 ns of the 40 ns shift period that the limits give every port in the scan
-modes. It is timed at the south edge's 4.35 ns against `test_clk` instead and
-stays listed.
+Open, each listed in `signoff/pending` with its figure:
+
+- Timing. Long reset and select nets driven by small fanout buffers miss
+  setup at the slow corner and break the slew and capacitance limits, and
+  the context SRAM inputs miss hold. An ECO on the routed database, with
+  repair on extracted parasitics, is the next step.
+- The scan-mode port budgets still follow each port's RTL lane, which the
+  regrouping by region broke, so shift and capture fail on functional ports
+  and on `core_rst_n`.
+- One VDD-VSS short on Metal5 where two grids meet, which also fails LVS.
+- Clock-pin slew and port-register skew, and shift_clk3's arrival spread
+  at the slow and typical corners.
+- The bench's testmode run, which expects the RTL's groups, on the final
+  netlist; and the RTL comparison, whose differences rest on registers that
+  it could not match.
+- `scan_phase` cannot meet 16 ns of the 40 ns shift period that the limits
+  give every port in the scan modes. It is timed at the south edge's
+  4.35 ns against `test_clk` instead and stays listed.
 
 ## Using the repository
 
@@ -62,6 +86,10 @@ models need the Debian package `rumur`.
 |---|---|
 | `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement, with placed timing and a picture |
+| `make layout` | The whole layout flow to the routed, filled and streamed block (`6_final.odb`, `6_final.gds`), with a picture |
+| `make signoff` | `make layout`, then `signoff run signoff/oam.toml` and every own check below; fails if an own check fails |
+| `make own-checks` | The own checks on the final layout: shift simulation, four-state reset simulation, floorplan and scan, utilization, hold-buffer area, shift-clock spread, drop at the scan-shift peak, TopMetal2 spacing |
+| `make own-checks-bad` | Each own check on a damaged copy, where it must fail |
 | `make model` | The Murphi models of the counter bank (outside CI, about five minutes) |
 | `make test-model` | The reference model's unit tests |
 | `make reset-x` | The four-state reset simulation in Icarus |
