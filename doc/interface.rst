@@ -427,8 +427,11 @@ Group *g* is clocked on every rising edge of ``test_clk`` at which
 ``scan_phase`` equals *g* just before that edge, so the four shift clocks are
 25 MHz pulse trains 10 ns apart. Each of the 16 scan chains belongs to one
 group (chains ``4g`` to ``4g + 3`` to group *g*). Scan inputs of group *g*
-must be stable from 16 ns before to 0 ns after that group's edge. Change
-``scan_en`` only while ``test_clk`` is stopped for at least 40 ns. The chain
+must be stable from 16 ns before to 0 ns after that group's edge. Other
+ports are timed the same way against the groups of the flops that they reach,
+which the layout decides, so hold them static during shift. Change
+``scan_en`` and ``core_rst_n`` only while ``test_clk`` is stopped for at least
+40 ns. The chain
 and phase definitions are handed over with the netlist in
 ``handoff/scan_chains.txt``, which the layout flow writes: one line a phase
 and a chain, then every flop of each chain in order from ``scan_in``.

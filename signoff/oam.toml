@@ -6,14 +6,16 @@ design = "design.json"
 # Time-outs at three times the default, for about 50,000 cells and eleven macros
 patience = 3
 
-# The flow's stage to judge; an earlier one (-D stage=3_place) for the logic checks while the layout runs
+# The flow's variant and stage to judge: the layout flow's final database, the routed repair's
+# (-D variant=lanes3eco), or the placed one (-D stage=3_place) for the logic checks while the layout runs
 [vars]
+variant = "lanes3"
 stage = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/oam/lanes3/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/oam/lanes3/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/oam/lanes3/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/oam/$variant/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/oam/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
