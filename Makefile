@@ -49,6 +49,35 @@ layout-reports: $(FLOW_REPORTS)/6_final.png
 $(FLOW_REPORTS)/6_final.png: $(FLOW_RESULTS)/6_final.odb flow/picture.tcl
 	$(ORFS) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_final_picture OR_ARGS=-gui PICTURE_STAGE=6_final
 
+# Repair the routed design on its extracted parasitics, then fill, stream and picture it
+# Run lanes3eco came out worse than lanes3 (runs/routed-repair.rst), so make layout stops before this stage.
+ECO_RESULTS = $(FLOW_RESULTS)eco
+ECO_REPORTS = $(subst /results/,/reports/,$(ECO_RESULTS))
+ECO = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco
+FINAL_RESULTS = $(FLOW_RESULTS)
+
+.PHONY: eco
+eco:
+	$(ORFS) route
+	$(MAKE) --no-print-directory $(ECO_REPORTS)/6_final.png
+
+$(ECO_RESULTS)/5_eco_grt.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/grid_repair.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
+	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
+	cp $(addprefix $(FLOW_RESULTS)/,2_floorplan.odb scan_chains.txt power_sources.txt clock_cells.txt) $(ECO_RESULTS)/
+	$(ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_grt.odb flow/eco_route.tcl
+	$(ECO) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
+	$(ECO) do-finish
+	$(ECO) do-gds
+
+$(ECO_REPORTS)/6_final.png: $(ECO_RESULTS)/6_final.odb flow/picture.tcl
+	$(ECO) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_final_picture OR_ARGS=-gui PICTURE_STAGE=6_final
+
 # Run through global placement and check constraints, macros, supplies and clock cells
 flow-ci:
 	$(ORFS) 3_3_place_gp
@@ -124,7 +153,7 @@ reset-x:
 	bash scripts/reset_x.sh
 
 # Own checks on the final layout
-# Each reads $(FLOW_RESULTS)/$(CHECK_STAGE).odb, and each -bad target shows its check failing on a damaged copy.
+# Each reads $(FINAL_RESULTS)/$(CHECK_STAGE).odb, and each -bad target shows its check failing on a damaged copy.
 OWN_CHECKS = $(CURDIR)/build/own_checks
 CHECK_STAGE ?= 6_final
 CHECK_CORNERS = slow typ fast
@@ -143,25 +172,25 @@ own-checks-bad: shift-sim-bad check-floorplan-bad check-utilization-bad check-ho
 # Shift a pattern through every chain of the final netlist
 shift-sim:
 	$(ORFS) finish
-	bash scripts/shift_sim.sh $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+	bash scripts/shift_sim.sh $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt
 
 # Show the simulation failing: two scan links swapped, and one chain length wrong
 shift-sim-bad:
 	$(ORFS) finish
-	bash scripts/shift_sim.sh --bad $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
+	bash scripts/shift_sim.sh --bad $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt
 
 # Hold each shift clock's arrivals within 0.8 ns, one session a corner
 check-shift-spread:
 	$(ORFS) finish
 	status=0; for corner in $(CHECK_CORNERS); do \
-	  CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(CHECK_STAGE) CHECK_CORNER=$$corner CHECK_WORK=$(OWN_CHECKS) \
+	  CHECK_RESULTS=$(FINAL_RESULTS) CHECK_STAGE=$(CHECK_STAGE) CHECK_CORNER=$$corner CHECK_WORK=$(OWN_CHECKS) \
 	    $(CHECK_OPENROAD) scripts/shift_clock_spread.tcl || status=1; \
 	done; exit $$status
 
 # Show the check failing: four flops of shift group 1 clocked through four delay cells, at the fast corner
 check-shift-spread-bad:
 	$(ORFS) finish
-	CHECK_SOURCE=$(FLOW_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_shift_clock CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_SOURCE=$(FINAL_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_shift_clock CHECK_STAGE=$(CHECK_STAGE) \
 	  $(CHECK_OPENROAD) scripts/make_bad_shift_clock.tcl
 	! CHECK_RESULTS=$(OWN_CHECKS)/bad_shift_clock CHECK_STAGE=$(CHECK_STAGE) CHECK_CORNER=fast \
 	  CHECK_WORK=$(OWN_CHECKS)/bad_shift_clock $(CHECK_OPENROAD) scripts/shift_clock_spread.tcl
@@ -170,12 +199,12 @@ check-shift-spread-bad:
 # Hold the hold buffers under 8% of the standard-cell area
 check-hold-area:
 	$(ORFS) finish
-	CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_OPENROAD) scripts/hold_buffer_area.tcl
+	CHECK_RESULTS=$(FINAL_RESULTS) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_OPENROAD) scripts/hold_buffer_area.tcl
 
 # Show the check failing: unconnected delay cells named as hold buffers, up to 10% of the cell area
 check-hold-area-bad:
 	$(ORFS) finish
-	CHECK_SOURCE=$(FLOW_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_hold_buffers CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_SOURCE=$(FINAL_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_hold_buffers CHECK_STAGE=$(CHECK_STAGE) \
 	  $(CHECK_OPENROAD) scripts/make_bad_hold_buffers.tcl
 	! CHECK_RESULTS=$(OWN_CHECKS)/bad_hold_buffers CHECK_STAGE=$(CHECK_STAGE) \
 	  $(CHECK_OPENROAD) scripts/hold_buffer_area.tcl
@@ -184,13 +213,13 @@ check-hold-area-bad:
 # Hold the utilization over the L to the target at the floorplan and to its band at the end
 check-utilization:
 	$(ORFS) finish
-	CHECK_RESULTS=$(FLOW_RESULTS) CHECK_STAGE=$(CHECK_STAGE) CHECK_SETTINGS=flow/config.mk \
+	CHECK_RESULTS=$(FINAL_RESULTS) CHECK_STAGE=$(CHECK_STAGE) CHECK_SETTINGS=flow/config.mk \
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
 
 # Show the check failing: the die and the core of both copies grown 10% east and north
 check-utilization-bad:
 	$(ORFS) finish
-	CHECK_SOURCE=$(FLOW_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_utilization CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_SOURCE=$(FINAL_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_utilization CHECK_STAGE=$(CHECK_STAGE) \
 	  $(CHECK_OPENROAD) scripts/make_bad_utilization.tcl
 	! CHECK_RESULTS=$(OWN_CHECKS)/bad_utilization CHECK_STAGE=$(CHECK_STAGE) CHECK_SETTINGS=flow/config.mk \
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
@@ -204,22 +233,22 @@ KLAYOUT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
 
 check-ir-shift:
 	$(ORFS) finish
-	IR_DATABASE=$(FLOW_RESULTS)/$(CHECK_STAGE).odb IR_OUT=$(IR_CHECKS) \
+	IR_DATABASE=$(FINAL_RESULTS)/$(CHECK_STAGE).odb IR_OUT=$(IR_CHECKS) \
 	  $(CHECK_OPENROAD) scripts/ir_shift_peak.tcl
 
 # Show the check failing with the grid fed only at its westmost point a rail
 check-ir-shift-bad:
 	$(ORFS) finish
 	mkdir -p $(IR_CHECKS)/bad
-	awk '!seen[$$1]++' $(FLOW_RESULTS)/power_sources.txt > $(IR_CHECKS)/bad/power_sources.txt
-	! IR_DATABASE=$(FLOW_RESULTS)/$(CHECK_STAGE).odb IR_SOURCES=$(IR_CHECKS)/bad/power_sources.txt \
+	awk '!seen[$$1]++' $(FINAL_RESULTS)/power_sources.txt > $(IR_CHECKS)/bad/power_sources.txt
+	! IR_DATABASE=$(FINAL_RESULTS)/$(CHECK_STAGE).odb IR_SOURCES=$(IR_CHECKS)/bad/power_sources.txt \
 	  IR_OUT=$(IR_CHECKS)/bad $(CHECK_OPENROAD) scripts/ir_shift_peak.tcl
 	@echo "check-ir-shift-bad: the check failed with one feed point a rail, as it must"
 
 # Check TM2.bR, the 5 um space beside wide TopMetal2 lines, on the final GDS
 check-tm2:
 	$(ORFS) finish
-	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(FLOW_RESULTS)/6_final.gds
+	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(FINAL_RESULTS)/6_final.gds
 
 # Show the check failing on wide lines 3 um apart, and passing at 6 um, on a 40 um run and on narrow lines
 check-tm2-bad:

@@ -41,6 +41,12 @@ export CORNERS = slow fast
 export HOLD_SLACK_MARGIN = 0.05
 export SKIP_REPORT_METRICS = 1
 
+# Wire parasitics
+# The platform's layer capacitances read the long routed nets of run lanes3 at about half of what sign-off
+# extracted (Metal5 0.086 against 0.21 fF/um), so repair before routing left slow-corner misses of up to
+# -6.9 ns behind weak drivers. layer_rc.tcl holds capacitances fitted to that extraction.
+export LAYER_PARASITICS_FILE = $(OAM_FLOW_DIR)/layer_rc.tcl
+
 # Synthesis
 # The area script of ABC maps the counter banks' incrementers into ripple chains (trial1: -7.9 ns
 # placed), so map for speed and strip the buffers that it leaves.
@@ -85,7 +91,7 @@ STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NAME)/$(FLOW_VARIANT)
 $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(OAM_FLOW_DIR)/synth_keep.tcl
 $(STAGE_RESULTS)/clock_period.txt: $(OAM_FLOW_DIR)/oam_flow.sdc \
   $(addprefix $(OAM_ROOT)/constraints/,core_clock.sdc test_clock.sdc environment.sdc core_ports.sdc resets.sdc port_budget.tcl)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(OAM_FLOW_DIR)/,plan.tcl setup.tcl floorplan.tcl scan.tcl pins.tcl tracks.tcl fastroute.tcl)
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(OAM_FLOW_DIR)/,plan.tcl setup.tcl floorplan.tcl scan.tcl pins.tcl tracks.tcl fastroute.tcl layer_rc.tcl)
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(OAM_FLOW_DIR)/power_sources.tcl $(OAM_FLOW_DIR)/pdn.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(OAM_FLOW_DIR)/global_place.tcl $(OAM_FLOW_DIR)/scan_chains.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(OAM_FLOW_DIR)/detail_place.tcl

@@ -1,0 +1,108 @@
+Repair on the routed database
+=============================
+
+Run lanes3 missed setup at the slow corner by up to 6.87 ns in sign-off,
+against -0.18 ns in the flow's own view after global routing. Run lanes3eco
+tried to close the gap with a repair on the routed database (``make eco``,
+flow/eco.tcl and flow/eco_route.tcl), and it did not. This record gives the
+cause of the gap, what the repair did, why it made timing worse, and the
+change that the next layout run carries instead.
+
+Cause: long routes and light wire capacitance
+---------------------------------------------
+
+The worst paths end in small gates driving long nets. One a21oi_1 drives a
+net whose two pins are 380 um apart north to south, across a row of SRAMs.
+The macros block Metal1 to Metal4, so the net goes round them: 2,866 um in
+global routing and 2,754 um after detailed routing, half of it on Metal5. Sign-off
+extracted 611 fF for it and read a slew of 8.8 ns.
+
+The global router saw those detours, but the flow priced them too low. The
+platform's Metal5 capacitance is 0.086 fF/um. A fit of the sign-off
+extraction of lanes3 against the routed length of each layer (35,842 nets
+longer than 20 um, median error 9.5%, ``scripts/fit_layer_rc.py``) gives:
+
+======= ============== ==============
+Layer   Platform fF/um Fitted fF/um
+======= ============== ==============
+Metal1  0              0.155
+Metal2  0.169          0.172
+Metal3  0.183          0.196
+Metal4  0.166          0.181
+Metal5  0.086          0.211
+======= ============== ==============
+
+Sign-off's slow corner adds 12% to the extracted capacitance on top. A net
+routed round the SRAMs on Metal5 therefore carries about twice the load that
+the flow's repair planned for. The flow now reads the fitted values
+(flow/layer_rc.tcl, generated) at every stage, from the floorplan on. No
+layout run has used them yet.
+
+What the repair did
+-------------------
+
+The repair read lanes3's routed database, extracted it with the kit's rules
+and repaired on those parasitics. The flow's own view before it, on nominal
+extraction: setup WNS -5.52 ns and TNS -283.4 ns at slow, hold -0.51 ns.
+
+================================= ==========================================
+Step                              Result
+================================= ==========================================
+Grid repair (below)               first version, later corrected
+Clock buffers at fanout 16        9 split into twins of 8 sinks each
+repair_design                     239 buffers, 54 resized (100 slew, 79
+                                  fanout and 137 capacitance violations)
+repair_timing, setup              265 resized; WNS -1.26 ns on its estimate
+repair_timing, hold               275 hold buffers; +0.05 ns margin met
+Legalization                      800 new or changed cells placed, the
+                                  other 58,299 locked
+Nets with new or moved pins       1,687
+================================= ==========================================
+
+Detailed routing that kept the old wires stopped at once with DRT-1010 on
+83 nets, whose routes hold non-orthogonal jogs that the router cannot read
+back. The second attempt took every signal wire out and routed the whole
+design from the updated guides: 58,063 markers after the first pass, 0 after
+the last, then two rounds of antenna repair (230 nets, then 21) to 0.
+
+On the flow's extraction of the result, setup came out at WNS -6.03 ns and
+TNS -481.9 ns, worse than before, with hold at -0.03 ns. The new buffers sit
+on the same long nets: one buf_1 that repair_design added drives 1.02 pF
+over a box of 850 by 1,300 um. After read_spef the resizer has no estimate
+for the nets that it creates (EST-0027), so it sized their drivers as if the
+wires were free. A routed repair needs a parasitic estimate for new nets
+that follows the global routes, which the fitted layer capacitances now
+give. The run was not taken to sign-off, and ``make layout`` does not use
+it.
+
+Grid repair
+-----------
+
+The core grid builds the rails' via stacks from Metal1 to TopMetal1, and
+the Metal5 straps come from a second grid that pdngen builds without seeing
+the first. The lanes3 database had VDD stacks through VSS straps (the
+sign-off short), 1,742 stacks whose TopVia1 cuts overlap their own net's
+strap array (TV1.a and TV1.b), and stacks within the Metal5 spacing of the
+other net's straps (M5.b). flow/grid_repair.tcl removes or moves those
+shapes after pdngen or on a routed database.
+
+Its first version kept only two stacks on a rail that runs under the other
+net's strap, both at one end of a 2.9 mm rail. The flow's drop report on
+run lanes3eco read 3.6 V worst on VDD, a rail fed from one end. The second
+version keeps every such stack that has no clear stack within 60 um, and cuts
+a hole in the strap around it. On lanes3's routed database it removed 57
+stacks, cut 1,657 holes in 90 straps, removed 1,742 TopVia1 arrays and added
+165 Metal5 patches. Every rail then keeps at least two stacks, as before.
+The drop with the kit's analysis fed at every TopMetal1 pin was 9.4 mV on
+VDD and 10.9 mV on VSS, the same as before the repair (9.4 mV). The
+scan-shift check (``scripts/ir_shift_peak.tcl``, five feed points a rail) on
+that database read 16.7 mV on VDD and 18.0 mV on VSS at 1.25 times 70.8 mW,
+which is about a quarter more drop per milliwatt than lanes3's 17.2 and
+18.8 mV at 113.4 mW. The holes cut the straps' east-west path. No DRC was
+run on the repaired grid.
+
+The holes are the price of straps that cover rails of the other net. A
+5 um strap centred on a rail of its own net clears the neighbouring rails,
+3.78 um away, by about 1 um. The next layout run should put the Metal5
+straps on a pitch of 52.92 um (seven rail pairs) centred on their own nets'
+rails, and keep grid_repair.tcl for the TopVia1 overlaps.
