@@ -92,7 +92,7 @@ $(STAGE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(OAM_FLOW_DIR)/synth_keep.tcl
 $(STAGE_RESULTS)/clock_period.txt: $(OAM_FLOW_DIR)/oam_flow.sdc \
   $(addprefix $(OAM_ROOT)/constraints/,core_clock.sdc test_clock.sdc environment.sdc core_ports.sdc resets.sdc port_budget.tcl)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(addprefix $(OAM_FLOW_DIR)/,plan.tcl setup.tcl floorplan.tcl scan.tcl pins.tcl tracks.tcl fastroute.tcl layer_rc.tcl)
-$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(OAM_FLOW_DIR)/power_sources.tcl $(OAM_FLOW_DIR)/pdn.tcl
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(addprefix $(OAM_FLOW_DIR)/,power_sources.tcl pdn.tcl grid_repair.tcl)
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(OAM_FLOW_DIR)/global_place.tcl $(OAM_FLOW_DIR)/scan_chains.tcl
 $(STAGE_RESULTS)/3_5_place_dp.odb: $(OAM_FLOW_DIR)/detail_place.tcl
 

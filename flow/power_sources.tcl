@@ -2,6 +2,9 @@
 
 source $::env(OAM_FLOW_DIR)/plan.tcl
 
+# Repair the via stacks where the rails meet the Metal5 straps
+source $::env(OAM_FLOW_DIR)/grid_repair.tcl
+
 # Pick five feed points a rail on its TopMetal1 straps, spread across the long arm
 # Sign-off feeds the grid at these points only, so they stand for the package's connections.
 lassign [plan::core] core_x1 core_y1 core_x2 core_y2
