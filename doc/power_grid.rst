@@ -6,10 +6,21 @@ the chip and is not used. The grid stops at the notch.
 The straps are sized for the static drop. At an assumed 250 mW the core draws
 0.21 A a rail, 42 mA at each of five feed points, against 19 mV (1.6% of
 1.2 V). TopMetal1 at 5 um every 50 um a net spreads north and south at
-0.21 ohm a square, and Metal5 at 5 um every 50 um a net spreads east and west
-at 1.03 ohm a square. A feed point then sees about 0.47 ohm a square, and over
-the 520 um radius that it serves the drop is I R / 2 pi x ln(520 / 10), about
-12 mV. Power takes 20% of Metal5 and of TopMetal1.
+0.21 ohm a square, and Metal5 at 5 um every 52.92 um a net spreads east and
+west at 1.09 ohm a square. A feed point then sees about 0.48 ohm a square,
+and over the 520 um radius that it serves the drop is
+I R / 2 pi x ln(520 / 10), about 12 mV. Power takes 19% of Metal5 and 20% of
+TopMetal1.
+
+Each Metal5 strap is centred on a Metal1 rail of its own net, seven rail
+pairs (52.92 um) from the next strap of that net, so that it clears the
+other net's rails by about 1 um. The rails reach TopMetal1 through via
+stacks of their own, and where a rail runs under its own net's strap, the
+stack stops at Metal5 and the strap's via array carries it on
+(``flow/grid_repair.tcl``). The routed run lanes3 still has the earlier
+50 um pitch, under which straps covered rails of the other net: one VDD
+stack shorted to a VSS strap, and the overlapping via arrays left TopVia1
+and Metal5 spacing markers (runs/routed-repair.rst).
 
 The TopMetal1 pitch also sets how far a Metal1 rail runs to its next via
 stack. An earlier grid had 10 um straps every 100 um. In the channel between

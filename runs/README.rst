@@ -6,10 +6,13 @@ the slow corner (1.08 V, 125 C) in the flow's constraints, with ideal clocks
 and placement parasitics, and overflow is the global-route estimate at
 placement. Later rows give the flow's own figures at the stage named, with
 propagated clocks and that stage's parasitics (hold at the fast corner, with
-the flow's 0.05 ns margin for f3cd1d7), except the last row, whose slack is
-sign-off's: functional mode, extracted parasitics, worst corner. Area is the
-standard-cell area from synthesis up to the CI rehearsal and sign-off's cell
-area in the last row (the macros add 1.354 mm2).
+the flow's 0.05 ns margin for f3cd1d7). The GDS row gives sign-off's slack
+(functional mode, extracted parasitics, worst corner) and sign-off's cell
+area, and the routed-repair row the flow's own slack on its nominal
+extraction of the result. The last row is the placed CI rehearsal of commit
+dd984da, the first with the fitted layer capacitances. Area is the
+standard-cell area from synthesis up to the CI rehearsal (the macros add
+1.354 mm2).
 
 ================== ========== ========= ============ ========= ======== ===== ==========
 Run                Stage      WNS (ns)  TNS (ns)     Hold (ns) Overflow DRC   Area (mm2)
@@ -27,6 +30,8 @@ ctstest            tree       0.00      0.00         0.00      \-       \-    \-
 gates              tree       -0.64     -11.97       0.00      \-       \-    \-
 lanes3 (f3cd1d7)   det. route -0.18     -0.2         -0.40     0        0     \-
 lanes3 (580c211)   GDS        -6.87     -530.7       -0.52     0        13227 1.32
+lanes3eco          rt. repair -6.03     -481.9       -0.03     0        \-    \-
+ci dd984da         placement  -0.62     -75.4        -0.53     \-       \-    \-
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The last row is ``bash .ci/run`` on a clean clone of the commit that points
@@ -56,4 +61,8 @@ Records:
 - scan-and-clock-tree.rst: scan groups by region, balanced chains, the
   stage-gate balancing of the tree, and the global-routing derating.
 - power-grid.rst: the VSS step beside the notch and the strap pitch.
-- routing.rst: global and detailed routing of lanes3 and its sign-off.
+- routing.rst: global and detailed routing of lanes3 and its first sign-off.
+- signoff.rst: the sign-off of lanes3 with the scan-port budgets by group,
+  and the worst paths of each mode.
+- routed-repair.rst: the cause of the slow-corner misses, the repair on the
+  routed database (lanes3eco) and the power-grid repair.
