@@ -9,8 +9,12 @@ propagated clocks and that stage's parasitics (hold at the fast corner, with
 the flow's 0.05 ns margin for f3cd1d7). The GDS row gives sign-off's slack
 (functional mode, extracted parasitics, worst corner) and sign-off's cell
 area, and the routed-repair row the flow's own slack on its nominal
-extraction of the result. The last row is the placed CI rehearsal of commit
-dd984da, the first with the fitted layer capacitances. Area is the
+extraction of the result. The next row is the placed CI rehearsal of commit
+dd984da, the first with the fitted layer capacitances, and the row after it
+that clone taken on through the tree and global routing with its repair
+(7 threads, 42 minutes for the global-route step), then through detailed
+routing (12 threads, 76 minutes), with the flow's own slack on its nominal
+extraction. Area is the
 standard-cell area from synthesis up to the CI rehearsal (the macros add
 1.354 mm2).
 
@@ -32,6 +36,8 @@ lanes3 (f3cd1d7)   det. route -0.18     -0.2         -0.40     0        0     \-
 lanes3 (580c211)   GDS        -6.87     -530.7       -0.52     0        13227 1.32
 lanes3eco          rt. repair -6.03     -481.9       -0.03     0        \-    \-
 ci dd984da         placement  -0.62     -75.4        -0.53     \-       \-    \-
+ci dd984da, on     global rte -0.26     -0.4         -0.54     0        \-    \-
+ci dd984da, on     det. route -7.00     -187.2       -0.12     0        0     \-
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The last row is ``bash .ci/run`` on a clean clone of the commit that points

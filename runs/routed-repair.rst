@@ -35,8 +35,18 @@ Metal5  0.086          0.211
 Sign-off's slow corner adds 12% to the extracted capacitance on top. A net
 routed round the SRAMs on Metal5 therefore carries about twice the load that
 the flow's repair planned for. The flow now reads the fitted values
-(flow/layer_rc.tcl, generated) at every stage, from the floorplan on. No
-layout run has used them yet.
+(flow/layer_rc.tcl, generated) at every stage, from the floorplan on. A
+clone of commit dd984da, which also carries the new grid below, was taken
+through global routing with them: placed WNS -0.62 ns, and after the
+global-route repair -0.26 ns for setup (TNS -0.4 ns) with no overflow,
+against -0.18 ns for lanes3 on the platform's values, which sign-off then
+read as -6.87 ns. Detailed routing then brought the clone to 0 markers and
+0 antenna violations, but on the flow's nominal extraction setup read WNS
+-7.00 ns and TNS -187 ns over 117 endpoints, with hold at -0.12 ns. On the
+same measure lanes3 reads -5.52 and -283 ns. The fitted capacitances cut
+the total but not the worst path, so the gap between global and detailed
+routing is not only the wire load. The worst paths of this clone are not
+analysed yet, and it has not been signed off.
 
 What the repair did
 -------------------

@@ -67,7 +67,9 @@ Open, each listed in `signoff/pending` with its figure:
   Metal5. Small drivers on them miss setup at the slow corner and break the
   slew and capacitance limits; the context SRAM inputs miss hold. The flow
   now reads layer capacitances fitted to that extraction
-  (`flow/layer_rc.tcl`); no layout run has used them yet. A repair on the
+  (`flow/layer_rc.tcl`). A trial of them through detailed routing cut the
+  flow's own TNS from -283 to -187 ns but not the worst path (-7.00 ns),
+  so the cause is not only the wire load. A repair on the
   routed database (`make eco`, run lanes3eco) made setup worse and is not
   part of `make layout` (runs/routed-repair.rst).
 - In the scan modes, 12 core paths that launch on one group and capture on
@@ -76,8 +78,8 @@ Open, each listed in `signoff/pending` with its figure:
 - One VDD-VSS short on Metal5, which also fails LVS, and the TopVia1 and
   Metal5 spacing markers where the rails' via stacks meet the Metal5
   straps. The flow now centres each strap on a rail of its own net and
-  repairs the overlapping stacks (`flow/grid_repair.tcl`); no layout run
-  has used it yet.
+  repairs the overlapping stacks (`flow/grid_repair.tcl`); the trial
+  routed with it, but no DRC has run on it yet.
 - Clock-pin slew and port-register skew, clock buffers at fanout 16 on
   stage-gate trees, and shift_clk3's arrival spread at the slow and typical
   corners.
