@@ -45,8 +45,11 @@ read as -6.87 ns. Detailed routing then brought the clone to 0 markers and
 -7.00 ns and TNS -187 ns over 117 endpoints, with hold at -0.12 ns. On the
 same measure lanes3 reads -5.52 and -283 ns. The fitted capacitances cut
 the total but not the worst path, so the gap between global and detailed
-routing is not only the wire load. The worst paths of this clone are not
-analysed yet, and it has not been signed off.
+routing is not only the wire load. The clone's worst path, in receive bank
+3's history incrementer, has a nor2_1 driving 701 fF (6.1 ns at slow), one
+net that the global-route repair did not see as long. Comparing each net's
+global and detailed route lengths is the next step. The clone has not been
+signed off.
 
 What the repair did
 -------------------
