@@ -24,6 +24,9 @@ buffers, off the path through the nanoseconds adder. A new increment is
 first added at the end of *w + 2*. A read of the seconds returns
 the counter's seconds of *w + 2* and captures its nanoseconds and fraction in
 the same cycle. Reads of addresses 1 and 2 return the last capture, which is 0
-after reset. The adder forms the plain sum and both wrapped sums (plus and
+after reset. The counter holds the value read in a read register of its own
+from the end of *w + 2*, and the configuration port's response word takes it
+from there, so no combinational path runs from the port's address register
+through the counter and back. The adder forms the plain sum and both wrapped sums (plus and
 minus 10\ :sup:`9`) side by side, and their signs pick the result, so no
 compare follows an add.

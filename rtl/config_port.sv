@@ -104,6 +104,7 @@ module config_port #(
   logic [LANES-1:0] lane_select;
   logic [31:0] context_value;
   logic [31:0] read_value;
+  logic        tod_response;
 
   // Split the stored header
   assign opcode = request[11:8];
@@ -163,6 +164,11 @@ module config_port #(
     end
   end
 
+  // A time-of-day read takes its data from the counter's own read register, which loads in the access
+  // cycle (tod_read) and holds until the next read. That read cannot come before this response has gone,
+  // so the response word, sent from WORD0 on, carries the value of the access cycle.
+  assign tod_response = status == STATUS_DONE && is_read && target == TARGET_TOD;
+
   always_comb begin
     if (status != STATUS_DONE || !is_read) begin
       read_value = '0;
@@ -172,7 +178,7 @@ module config_port #(
         TARGET_CONTEXT: read_value = context_value;
         TARGET_TX_COUNTER: read_value = tx_counter_rdata;
         TARGET_RX_COUNTER: read_value = rx_counter_rdata;
-        TARGET_TOD: read_value = tod_read_data;
+        TARGET_TOD: read_value = '0;
         TARGET_BIST: read_value = address[0] ? 32'(mbist_fail_vector) : {30'd0, mbist_fail, mbist_done};
         default: read_value = '0;
       endcase
@@ -247,7 +253,7 @@ module config_port #(
         end
         WORD0: begin
           if (out_ready) begin
-            out_data <= response;
+            out_data <= tod_response ? tod_read_data : response;
             out_last <= 1'b1;
             state <= WORD1;
           end

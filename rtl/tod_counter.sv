@@ -26,6 +26,7 @@ module tod_counter #(
   logic [23:0] load_fraction;
   logic [29:0] capture_nanoseconds;
   logic [23:0] capture_fraction;
+  logic [31:0] read_value;
 
   logic               write_load;
   logic               write_step;
@@ -126,15 +127,27 @@ module tod_counter #(
     end
   end
 
-  // Return the live seconds or a captured field
+  // Return the live seconds or a captured field, registered in the read cycle
+  // The register sits beside the counter, so the configuration port's response word takes it over a
+  // register-to-register path. As one combinational read it ran from the port's address register to the
+  // counter and back through the response multiplexer, and missed setup by 1.65 ns at global routing
+  // (run rel2: u_config_port.address[0] to u_config_port.response[18]).
   always_comb begin
     case (address)
-      3'd0: read_data = seconds;
-      3'd1: read_data = {2'b00, capture_nanoseconds};
-      3'd2: read_data = {8'h00, capture_fraction};
-      3'd3: read_data = increment;
-      default: read_data = '0;
+      3'd0: read_value = seconds;
+      3'd1: read_value = {2'b00, capture_nanoseconds};
+      3'd2: read_value = {8'h00, capture_fraction};
+      3'd3: read_value = increment;
+      default: read_value = '0;
     endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else if (read) begin
+      read_data <= read_value;
+    end
   end
 
   // Copy the time to every lane
