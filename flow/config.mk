@@ -100,9 +100,16 @@ $(STAGE_RESULTS)/3_5_place_dp.odb: $(OAM_FLOW_DIR)/detail_place.tcl
 # The kit's fanout limit of 8 binds the tree as well, so clusters stay at 8 sinks and the trunks are
 # buffered every 100 um. Timing is repaired after the tree in clock_tree.tcl, once the port budgets have
 # been read again against the built tree.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# The SRAMs' clock pins form clusters of their own, at most 4 pins within 40 um: one macro's two ports,
+# whose pins lie 30 um apart on the edge that faces its channel. With the tree builder's default clusters,
+# a leaf joined pins in channels on either side of a macro row, and its net ran round the row: at global
+# routing receive bank 1's B_CLK read a slew of 2.9 ns and 1.1 ns of wire delay at the fast corner (run rel2),
+# with up to 1.05 ns of slew at the slow corner on five macros. With these clusters, 0.10 ns at most
+# (trial macroclust, rel2's placement, global route without repair).
+# CTS_ARGS replaces the stage's own arguments, so they are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(OAM_FLOW_DIR)/clock_tree.tcl
 export OAM_SDC_FILE = $(OAM_FLOW_DIR)/oam_flow.sdc
@@ -110,7 +117,9 @@ $(STAGE_RESULTS)/4_1_cts.odb: $(OAM_FLOW_DIR)/clock_tree.tcl $(OAM_FLOW_DIR)/clo
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(OAM_FLOW_DIR)/global_route.tcl
-$(STAGE_RESULTS)/5_1_grt.odb: $(OAM_FLOW_DIR)/global_route.tcl $(OAM_FLOW_DIR)/macro_tracks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(OAM_FLOW_DIR)/global_route_post.tcl
+$(STAGE_RESULTS)/5_1_grt.odb: $(OAM_FLOW_DIR)/global_route.tcl $(OAM_FLOW_DIR)/global_route_post.tcl \
+  $(OAM_FLOW_DIR)/macro_tracks.tcl
 
 # Filler, without decap, goes in after detailed routing. Placed before it, it left the router's antenna
 # repair no site for its diodes, and detailed placement stopped the stage (DPL-0036, 473 diodes).
