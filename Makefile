@@ -65,7 +65,8 @@ macro-row-nets:
 	  openroad -exit -no_init -no_splash -threads 4 scripts/macro_row_nets.tcl
 
 # Repair the routed design on its extracted parasitics, then fill, stream and picture it
-# Run lanes3eco came out worse than lanes3 (runs/routed-repair.rst), so make layout stops before this stage.
+# flow/eco.tcl repairs on the sign-off tool's way of extracting and takes out only the wires of the nets that
+# it changes; flow/eco_route.tcl routes those and repairs antennas. make layout stops before this stage.
 ECO_RESULTS = $(FLOW_RESULTS)eco
 ECO_REPORTS = $(subst /results/,/reports/,$(ECO_RESULTS))
 ECO = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco
@@ -76,7 +77,7 @@ eco:
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(ECO_REPORTS)/6_final.png
 
-$(ECO_RESULTS)/5_eco_grt.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/grid_repair.tcl
+$(ECO_RESULTS)/5_eco_grt.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/global_route.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc

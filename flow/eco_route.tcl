@@ -1,4 +1,4 @@
-# Whitstable-OAM routed repair, detailed routing
+# Whitstable-OAM routed repair (ECO), detailed routing
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_grt.odb 5_eco_grt.sdc
@@ -8,8 +8,9 @@ source $::env(OAM_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # Take out every signal wire
-# Kept, the old routes stop the router on their non-orthogonal jogs (DRT-1010 on 83 nets, run lanes3eco), so
-# the whole design is routed again from the updated guides.
+# Kept, the old wires stop the router on the jogs at pins that it cannot read back (DRT-1010, run rel2), and
+# with only those nets routed again the first pass ended with over a million markers. The whole design is
+# routed again from the updated guides, as run lanes3eco did.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -23,13 +24,14 @@ foreach net [$block getNets] {
 }
 puts "Signal wires cleared: $cleared"
 
-# Route, and repair antennas
+# Route, and repair antennas with a margin
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
+
 set round 0
-while {[check_antennas] && $round < 3} {
-  repair_antennas
+while {[check_antennas] && $round < 4} {
+  repair_antennas -ratio_margin 20
   detailed_route {*}$route_args
   incr round
 }
@@ -39,17 +41,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-# Report the repaired design on its routed parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-read_spef $::env(RESULTS_DIR)/5_route.spef
-report_wns -max
-report_tns -max
-report_wns -min
-report_tns -min
-report_check_types -max_slew -max_capacitance -max_fanout
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc

@@ -119,3 +119,36 @@ The holes are the price of straps that cover rails of the other net. A
 3.78 um away, by about 1 um. The next layout run should put the Metal5
 straps on a pitch of 52.92 um (seven rail pairs) centred on their own nets'
 rails, and keep grid_repair.tcl for the TopVia1 overlaps.
+
+Second attempt on run rel2
+--------------------------
+
+flow/eco.tcl was rewritten to read the routed block as sign-off does: the
+kit's extraction rules, the technology LEF's cut resistances (its Via3 line
+is commented out, so Via3 takes the 20 ohm of its neighbours), and the
+capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. On
+rel2's routed database the flow's view then read setup -1.360 ns and TNS
+-112.6 ns in its mixed-mode constraints, against sign-off's -1.3595 ns in
+functional mode, and hold -0.282 ns against sign-off's -0.282 ns.
+
+================================= ==========================================
+Step                              Result
+================================= ==========================================
+repair_design                     214 buffers, 28 resized (78 slew, 57
+                                  fanout and 110 capacitance violations)
+repair_timing, setup              140 resized, 77 pin swaps; WNS +0.053 ns
+                                  on its estimate (615 endpoints before)
+repair_timing, hold               75 hold buffers
+Legalization                      608 new or changed cells, 58,080 locked
+Nets with new or moved pins       1,405
+================================= ==========================================
+
+Detailed routing that kept every other wire stopped twice with DRT-1010
+(non-orthogonal wire), first on scan_out_4__buffer_net at a pin on the die
+edge, then on net386 at an SRAM pin. Both nets' wires hold points with an
+extension. With the 4,892 nets that hold such points routed again as well,
+the first pass ended with 1,142,970 markers, 529,066 of them Metal3 shorts,
+and the run was stopped after 23 minutes. flow/eco_route.tcl therefore routes the
+whole design again from the updated guides, as lanes3eco did, which takes
+about as long as the first detailed route. That has not been run on rel2 or
+a later database yet, so ``make layout`` does not use the ECO.
