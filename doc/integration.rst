@@ -203,8 +203,11 @@ its last edge and 40 ns before its next. One shift of every chain takes four
 ``scan_in`` of a group only in the first 16 ns after its shift clock's
 edge, and read its ``scan_out`` from 24 ns after that edge until the next. A
 capture is four ``test_clk`` cycles with ``scan_en`` low, in which each
-shift clock pulses once, ``shift_clk0`` first. In run rel1 every chain
-holds 686 flops, 10,976 in all (README, Targets and results).
+shift clock pulses once, ``shift_clk0`` first. In run rel1 (release 1.0)
+every chain holds 686 flops, 10,976 in all. Later layouts add the
+time-of-day read register, and in run rel3 every chain holds 688 flops,
+11,008 in all (README, Targets and results). Take the lengths from the
+chain definitions handed over with the release.
 
 The handed-over netlist is written from the final database and also holds
 the 1,215 antenna diodes (``sg13g2_antennanp``) that routing added. The

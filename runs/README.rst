@@ -51,6 +51,16 @@ rel1               GDS        -3.16     -350.2       -0.16     0        0     1.
 rel1b              global rte -0.51     -11.8        -0.49     0        \-    \-
 rel1b              GDS        -2.05     -116.3       -0.31     0        \-    \-
 outline            placement  -0.21     -0.2         \-        \-       \-    1.01
+rel2               tree       -1.43     -46.4        0.05      \-       \-    \-
+rel2               global rte -1.60     -13.2        -0.40     0        \-    \-
+rel2               GDS        -1.36     -57.2        -0.28     0        \-    1.34
+rel2eco            rt. repair +0.05     0.0          0.05      \-       \-    \-
+rel2 tree, no rep  global rte -3.72     -843.3       -1.28     0        \-    \-
+macroclust         global rte -9.72     -1,098.0     -1.13     0        \-    \-
+holdlate           global rte -1.08     -79.3        \-        0        \-    \-
+rel3               tree       -1.08     -2.3         0.05      \-       \-    \-
+rel3               global rte -0.43     -10.5        0.05      0        \-    \-
+rel3               GDS        -1.61     -101.1       -0.45     0        \-    1.35
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The row ci rehearsal is ``bash .ci/run`` on a clean clone of the commit that
@@ -90,6 +100,20 @@ rel1's synthesis with the die held at the frozen outline (commit 1443e83,
 2 threads). Their placement area is the standard-cell area at the
 floorplan stage (runs/closure.rst).
 
+Run rel2 is the layout of commit d739d1f (the frozen outline and the clock
+nets on Metal3 to Metal5), 8 threads; its tree and global-route rows give
+the flow's repair figures, and its GDS row sign-off's figures without the
+DRC deck, the bench and the logic checks. Row rel2eco is flow/eco.tcl's
+estimate after its repair on rel2's routed database, whose detailed routing
+was stopped (runs/routed-repair.rst). Rows rel2 tree, no rep and
+macroclust took rel2's placement through global routing without repair,
+with rel2's tree and with the SRAM clock pins in clusters of their own.
+Trial holdlate left hold to the global-route repair and was stopped in it;
+its row is after the setup repair. Run rel3 is the layout of commit 605cad5
+(the time-of-day read register and the SRAM clock clusters), 7 threads,
+judged by sign-off without the DRC deck (10 threads) and by the own checks
+(runs/macro-clock.rst); its GDS row gives sign-off's figures and cell area.
+
 The DRC count of the row lanes3 (580c211) is the finished part of the sign-off deck (two
 parts were stopped unfinished); its TNS is the setup TNS of the functional
 mode at the slow corner.
@@ -112,3 +136,5 @@ Records:
   clock pins on the register tree (macroclk).
 - closure.rst: the sign-off misses of lanes3 by class, their causes and
   fixes, and the figures of the release run.
+- macro-clock.rst: the SRAM clock leaves round the macro rows and the
+  time-of-day read (rel2, macroclust, rel3).

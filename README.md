@@ -8,9 +8,9 @@ receive count and time of day of incoming ones to the queue manager. It is
 one flat block in IHP SG13G2 at 115 MHz with three stamping lanes, eight
 counter-bank SRAMs and three context SRAMs.
 
-![Routed layout of run rel1](runs/rel1.png)
+![Routed layout of run rel3](runs/rel3.png)
 
-The picture is the routed, filled block of run rel1.
+The picture is the routed, filled block of run rel3 (commit 605cad5).
 
 ## Release 1.0
 
@@ -27,59 +27,68 @@ clocks and electrical stayed open. The sign-off took 2 hours 58 minutes, most
 of it the DRC deck.
 runs/closure.rst gives each miss, its cause and what changed since.
 
-Later commits carry fixes that rel1 does not have: the clock nets on
-Metal3 to Metal5 (run rel1b, taken through routing and judged by sign-off without the DRC deck and the logic checks) and the
-die held at the outline frozen with the RTL (placed only). The figures
-below are rel1's unless a row names another run.
+## Latest layout
+
+Run rel3 is the layout of commit 605cad5 from an empty build folder (7
+threads): the die at the outline frozen with the RTL, the clock nets on
+Metal3 to Metal5, the SRAM clock pins in clusters of their own and the
+time-of-day read data registered beside the counter. Sign-off ran every
+check but the DRC deck (`signoff run --only` all other groups, not the
+record): 25 checks passed, among them the bench and coverage on the new RTL,
+mutants, equivalence, the RTL comparison, the gate-level bench, crossings,
+routing, antennas, LVS, the drop check and the die-area goal (5,355,956
+um2). Slack, clocks and electrical stay open. The DRC deck has not been run
+on the frozen outline. The table gives rel3's figures where a row names it,
+and release 1.0's otherwise.
 
 ## Targets and results
 
-| Target | Required | Measured (run rel1 unless named) | Source |
+| Target | Required | Measured (release 1.0, run rel1, unless a run is named) | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | setup WNS -3.16 ns in func (549 endpoints, TNS -350 ns); recovery -0.63 ns (107 endpoints); rel1b: -2.05 ns (289 endpoints), recovery passes (open) | signoff, slack |
-| Hold | no violation | -0.16 ns at slow, -0.067 ns at fast in func (8 endpoints at fast); rel1b: -0.31 ns at slow, -0.26 ns at fast (19 endpoints) (open) | signoff, slack |
-| Scan modes | shift and capture closed | setup -0.31 ns on 5 time-of-day paths, hold -0.006 ns on one scan path (open) | signoff, slack |
-| Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | one output, `qm_tx_ready[1]`, misses by 0.26 ns (open) | signoff, slack |
+| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | rel3: setup WNS -1.61 ns in func (244 endpoints, TNS -101 ns), worst from the BIST sequencer to an SRAM's BIST data input; recovery passes. rel1: -3.16 ns (549 endpoints) (open) | signoff, slack |
+| Hold | no violation | rel3: -0.45 ns at slow, -0.26 ns at fast in func (66 endpoints at fast, context SRAM data inputs) (open) | signoff, slack |
+| Scan modes | shift and capture closed | rel3: setup passes (+0.05 ns), hold -0.013 ns at fast on 3 scan inputs (open) | signoff, slack |
+| Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | rel3: every output meets its budget in every mode (worst `qm_tx_ready[1]`, +0.56 ns) | signoff, slack |
 | Lane latency | the same for every frame, at most 14 cycles | 12 cycles, spread 0 | signoff, bench |
 | Lane throughput | one beat a cycle | 1.000 beats a cycle | signoff, bench (workload run) |
-| Flops | at most 11,200 (16 chains of 700) | 10,980, of which 10,976 in 16 chains of 686 and 4 on `test_clk` | `make check-floorplan` |
-| Shift simulation | every chain shifts | 16 chains of 686 flops shift, 21,952 bits compared, and a test reset stops all of them | `make shift-sim` |
-| Instances | about 30,000 | 46,943 cells after synthesis; 58,648 standard cells routed besides fill, decap and antenna diodes, with 11 macros (`make check-hold-area`); signoff's size check passed | signoff, size |
-| Utilization at RTL freeze | 52% over the L | 51.9% at the floorplan, 59.7% routed | `make check-utilization` |
-| Die | the outline frozen with the RTL, at most 5,356,000 um2 | 2,939.52 by 1,837.08 um, 5,400,130 um2 (open; the flow now holds 2,927.52 by 1,829.52 um) | signoff, goals |
-| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | 1.15% (13.8 mV) on VDD and 1.10% (13.2 mV) on VSS at 165 mW | signoff, ir (estimate: typical-only SRAM power) |
-| Static IR drop, shift | 24 mV a rail at 1.25 times the shift peak | 20.4 mV on VDD and 19.2 mV on VSS at 1.25 times 95.4 mW | `make check-ir-shift` (estimate) |
-| Hold buffers | under 8% of cell area | 5.40% (4,489 hold buffers) | `make check-hold-area` |
-| Shift clock arrivals | within 0.8 ns | shift_clk1 0.965 ns and shift_clk3 1.004 ns at slow, shift_clk1 0.832 ns at typical, all within 0.8 ns at fast (open) | `make check-shift-spread` |
-| Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | skew 0.533 ns (16 of 2,865 port registers), slew up to 386 ps at typical on 6 pins (open) | signoff, clocks |
-| Slew, capacitance | the kit's limits | 241 pins over the slew limit and 114 over capacitance at slow (open) | signoff, electrical |
-| Routing, antennas, LVS | clean | clean | signoff, routing, antenna, lvs |
-| DRC | clean, no waiver | 0 markers, whole deck, no waiver | signoff, drc |
-| TopMetal2 | none in the block | 0 shapes | `make check-tm2` |
-| Gate-level bench, RTL comparison | pass | pass on the synthesized and final netlists; the RTL comparison matches every register | signoff, gatesim, rtl |
-| Mutants | 26 of 30 and 14 of 20 | passed, six survivors listed in the verification plan | signoff, mutants |
-| Coverage | 90% of lines and branches | passed | signoff, coverage |
+| Flops | at most 11,200 (16 chains of 700) | rel3: 11,012, of which 11,008 in 16 chains of 688 and 4 on `test_clk` | `make shift-sim` |
+| Shift simulation | every chain shifts | rel3: 16 chains of 688 flops shift, 22,016 bits compared, and a test reset stops all of them | `make shift-sim` |
+| Instances | about 30,000 | rel3: 47,127 cells after synthesis, 58,770 placed standard cells routed besides fill (sign-off's count), with 11 macros; signoff's size check passed | signoff, size |
+| Utilization at RTL freeze | 52% over the L | rel3: 52.4% at the floorplan, 59.8% routed | `make check-utilization` |
+| Die | the outline frozen with the RTL, at most 5,356,000 um2 | rel3: 2,927.52 by 1,829.52 um, 5,355,956 um2 | signoff, goals |
+| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | rel3: 1.11% (13.3 mV) at 163 mW | signoff, ir (estimate: typical-only SRAM power) |
+| Static IR drop, shift | 24 mV a rail at 1.25 times the shift peak | rel3: 24.5 mV on VDD (open) and 23.0 mV on VSS at 1.25 times 95.9 mW; rel1: 20.4 and 19.2 mV | `make check-ir-shift` (estimate) |
+| Hold buffers | under 8% of cell area | rel3: 4.00% (3,286 hold buffers) | `make check-hold-area` |
+| Shift clock arrivals | within 0.8 ns | rel3: shift_clk1 0.924 ns at slow (open), every clock within 0.8 ns at typical and fast; rel1: 1.004 ns | `make check-shift-spread` |
+| Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | rel3: skew 0.794 ns (8 of 2,862 port registers, lane 2's time_hold), slew up to 731 ps at typical on 7 pins (open); rel2: 0.539 ns and 264 ps | signoff, clocks |
+| Slew, capacitance | the kit's limits | rel3: 215 pins over the slew limit and 149 over capacitance at slow (open) | signoff, electrical |
+| Routing, antennas, LVS | clean | rel3: clean | signoff, routing, antenna, lvs |
+| DRC | clean, no waiver | rel1: 0 markers, whole deck, no waiver; not run on rel3 | signoff, drc |
+| TopMetal2 | none in the block | rel3: 0 shapes | `make check-tm2` |
+| Gate-level bench, RTL comparison | pass | rel3: pass on the synthesized and final netlists; the RTL comparison matches every register | signoff, gatesim, rtl |
+| Mutants | 26 of 30 and 14 of 20 | rel3: passed, six survivors listed in the verification plan | signoff, mutants |
+| Coverage | 90% of lines and branches | rel3: passed | signoff, coverage |
 
 ## Status
 
-Closed in rel1: the bench on the RTL and both netlists, coverage, mutants,
-equivalence, the RTL comparison, crossings, structure, size, placement,
-macros, the power grid, routing, antennas, DRC, LVS, parasitics, corners,
-constraints, exceptions, power and the functional IR drop.
+Closed in rel3 (sign-off without the DRC deck): the bench on the RTL and
+both netlists, coverage, mutants, equivalence, the RTL comparison,
+crossings, structure, size, placement, macros, the power grid, routing,
+antennas, LVS, parasitics, corners, constraints, exceptions, power, the
+functional drop and the die-area goal. The DRC deck passed on release 1.0
+and has not been run on the frozen outline.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup and recovery at the slow corner. The worst paths carry hold
-  buffers that the global-route repair added against clock branches routed
-  round the counter quads (up to 3.7 ns of wire delay at fast), and small
-  drivers on nets that cross a quad row. rel1b routes the clock on Metal3
-  to Metal5. The lasting fixes are a tree whose branches stay on one side
-  of a quad row and a floorplan or pipeline for the bank results that
-  return to the lanes across the die (runs/closure.rst).
-- Hold, the scan-mode misses and the port budget above.
+- Setup at the slow corner. The worst paths end on SRAM BIST inputs and
+  in the counter banks, behind small drivers on nets that cross a counter
+  quad row; global routing read rel3 at -0.43 ns and sign-off at -1.61 ns.
+  The repair on the routed database (`make eco`) met setup on its own
+  estimate of rel2 but has not yet been routed through (runs/routed-repair.rst).
+- Hold at the context SRAM data inputs, and three scan inputs in shift.
 - Slew and capacitance, clock-pin slew and port-register skew.
-- The die-area goal (the flow of commit 1443e83 holds the frozen outline).
-- The shift-clock arrival spread at the slow and typical corners.
+- The shift-clock arrival spread at the slow corner (shift_clk1) and the
+  drop on VDD at the scan-shift peak (24.5 mV against 24).
 
 ## Using the repository
 
@@ -98,7 +107,7 @@ Verilator, Icarus Verilog, OpenROAD and KLayout, with the IHP SG13G2 kit in
 | `make handoff-check` | Holds the views to the layout; `make handoff-check-bad` shows it failing |
 | `make own-checks` | The own checks on the final layout: shift simulation, four-state reset simulation, internal gate and BIST-fault checks, floorplan and scan, utilization, hold-buffer area, shift-clock spread, drop at the scan-shift peak, TopMetal2 spacing |
 | `make own-checks-bad` | Each own check on a damaged copy, where it must fail |
-| `make eco` | A repair of the routed block on its extracted parasitics, as its own flow variant (not part of `make layout`) |
+| `make eco` | A repair of the routed block on its extracted parasitics, rerouted as its own flow variant (not part of `make layout`) |
 | `make model` | The Murphi models of the counter bank (outside CI, about five minutes) |
 
 Documents are in `doc/`: the specification, the interface (ports,
