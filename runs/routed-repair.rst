@@ -129,7 +129,10 @@ is commented out, so Via3 takes the 20 ohm of its neighbours), and the
 capacitance scaled by 1.12 at the slow corner and 0.88 at the fast one. On
 rel2's routed database the flow's view then read setup -1.360 ns and TNS
 -112.6 ns in its mixed-mode constraints, against sign-off's -1.3595 ns in
-functional mode, and hold -0.282 ns against sign-off's -0.282 ns.
+functional mode, and hold -0.282 ns against sign-off's -0.282 ns. The
+flow's own estimates before routing (flow/layer_rc.tcl) still carry the
+platform's 2 ohm a cut for Via1 to Via4, a tenth of the technology LEF's;
+that has not been changed yet.
 
 ================================= ==========================================
 Step                              Result
