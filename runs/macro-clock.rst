@@ -96,9 +96,12 @@ worst paths, all through that net, so the other 243 endpoints were not read
 one by one. Its 215 slew and 149 capacitance misses at slow (rel2: 203 and
 113) are small drivers on long nets, whose extracted load the global-route
 repair underestimates, so the repair on the routed database is the next
-step for them. The worse
-clock-pin slew (7 pins of u_tx_counters.slot_wdata) and port skew (lane 2's
-time_hold) of rel3 have not been traced yet. The SRAM clock pins themselves
+step for them. The worst
+clock-pin slew of rel3, 731 ps at u_tx_counters.slot_wdata[1], has the
+same cause in the register tree: the trunk net clknet_5_6_0 of group 1 is
+driven from (1,445.8, 1,453.5) um, north of transmit bank 3's row, and its
+two flops and five leaf buffers lie south of that row, between y 1,038 and
+1,182 um. The worse port skew (lane 2's time_hold) has not been traced yet. The SRAM clock pins themselves
 no longer appear among sign-off's clock misses.
 
 rel3's sign-off (``signoff run --only`` every group but drc and record, 10
