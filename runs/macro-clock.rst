@@ -101,7 +101,11 @@ clock-pin slew of rel3, 731 ps at u_tx_counters.slot_wdata[1], has the
 same cause in the register tree: the trunk net clknet_5_6_0 of group 1 is
 driven from (1,445.8, 1,453.5) um, north of transmit bank 3's row, and its
 two flops and five leaf buffers lie south of that row, between y 1,038 and
-1,182 um. The worse port skew (lane 2's time_hold) has not been traced yet. The SRAM clock pins themselves
+1,182 um. The worse port skew has the same cause: lane 2's time_hold[22]
+sits on a leaf at (1,076.2, 933.7) um whose input net, clknet_5_4_0, is
+driven from (1,433.8, 1,466.6) um, north of transmit bank 3's row. Keeping
+each trunk net of the register trees on one side of a macro row is the next
+change to the tree. The SRAM clock pins themselves
 no longer appear among sign-off's clock misses.
 
 rel3's sign-off (``signoff run --only`` every group but drc and record, 10
