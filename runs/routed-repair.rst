@@ -146,6 +146,15 @@ Legalization                      608 new or changed cells, 58,080 locked
 Nets with new or moved pins       1,405
 ================================= ==========================================
 
+On rel3's routed database the same step read -1.612 ns and TNS -111.8 ns
+before the repair, and hold -0.447 ns, equal to sign-off's -1.6123 ns and
+-0.4473 ns. repair_design added 224 buffers and resized 38 cells (82 slew,
+44 fanout and 141 capacitance violations), which took setup to -0.872 ns on
+its estimate; the setup repair resized 138 cells and swapped pins on 115, to
+-0.063 ns on 8 endpoints; the hold repair added 195 hold buffers. 599 cells
+were new or changed and 1,502 nets had new or moved pins. That result has
+not been routed.
+
 Detailed routing that kept every other wire stopped twice with DRT-1010
 (non-orthogonal wire), first on scan_out_4__buffer_net at a pin on the die
 edge, then on net386 at an SRAM pin. Both nets' wires hold points with an
