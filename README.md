@@ -80,13 +80,15 @@ and has not been run on the frozen outline.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup at the slow corner. The worst paths end on SRAM BIST inputs and
-  in the counter banks, behind small drivers on nets that cross a counter
-  quad row; global routing read rel3 at -0.43 ns and sign-off at -1.61 ns.
-  The repair on the routed database (`make eco`) met setup on its own
-  estimate of rel2 but has not yet been routed through (runs/routed-repair.rst).
+- Setup at the slow corner. The worst path ends on an SRAM's BIST data
+  input behind a buf_1 driving 454 fF, and 215 pins miss the slew limit on
+  such long nets. Global routing read rel3 at -0.43 ns and sign-off at
+  -1.61 ns. The repair on the routed database (`make eco`) reads rel3 as
+  sign-off does and reached -0.063 ns on its own estimate, but it has not
+  been routed through yet (runs/routed-repair.rst).
 - Hold at the context SRAM data inputs, and three scan inputs in shift.
-- Slew and capacitance, clock-pin slew and port-register skew.
+- Slew and capacitance. Clock-pin slew and port-register skew, both from
+  register-tree nets that run round a macro row (runs/macro-clock.rst).
 - The shift-clock arrival spread at the slow corner (shift_clk1) and the
   drop on VDD at the scan-shift peak (24.5 mV against 24).
 
