@@ -152,8 +152,12 @@ before the repair, and hold -0.447 ns, equal to sign-off's -1.6123 ns and
 44 fanout and 141 capacitance violations), which took setup to -0.872 ns on
 its estimate; the setup repair resized 138 cells and swapped pins on 115, to
 -0.063 ns on 8 endpoints; the hold repair added 195 hold buffers. 599 cells
-were new or changed and 1,502 nets had new or moved pins. That result has
-not been routed.
+were new or changed and 1,502 nets had new or moved pins. flow/eco_route.tcl
+then cleared all 57,437 signal wires and routed the design again from the
+guides at 14 threads: 54,044 markers after the first pass, then 15,490,
+14,402, 871, 100, 28, 28 and 0, in about 47 minutes. The first antenna check
+found 185 nets, and the run was stopped during that repair, so the result
+was neither filled, streamed nor signed off.
 
 Detailed routing that kept every other wire stopped twice with DRT-1010
 (non-orthogonal wire), first on scan_out_4__buffer_net at a pin on the die
@@ -162,5 +166,5 @@ extension. With the 4,892 nets that hold such points routed again as well,
 the first pass ended with 1,142,970 markers, 529,066 of them Metal3 shorts,
 and the run was stopped after 23 minutes. flow/eco_route.tcl therefore routes the
 whole design again from the updated guides, as lanes3eco did, which takes
-about as long as the first detailed route. That has not been run on rel2 or
-a later database yet, so ``make layout`` does not use the ECO.
+about as long as the first detailed route (rel3, above). ``make layout``
+does not use the ECO until one has been taken to sign-off.

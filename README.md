@@ -84,8 +84,9 @@ Open, each in `signoff/pending` with its figure and cause:
   input behind a buf_1 driving 454 fF, and 215 pins miss the slew limit on
   such long nets. Global routing read rel3 at -0.43 ns and sign-off at
   -1.61 ns. The repair on the routed database (`make eco`) reads rel3 as
-  sign-off does and reached -0.063 ns on its own estimate, but it has not
-  been routed through yet (runs/routed-repair.rst).
+  sign-off does and reached -0.063 ns on its own estimate. Its full reroute
+  reached 0 markers and was stopped in antenna repair, so it has not been
+  signed off (runs/routed-repair.rst).
 - Hold at the context SRAM data inputs, and three scan inputs in shift.
 - Slew and capacitance. Clock-pin slew and port-register skew, both from
   register-tree nets that run round a macro row (runs/macro-clock.rst).
