@@ -321,10 +321,11 @@ pending, and a context access for a cycle in which no lane reads its copy
 Request                                  First response word
 ======================================== ========================
 Status 1 or 2                            *t* + 3
-Global, time of day, memory BIST         *t* + 3
+Global, memory BIST                      *t* + 3
+Time of day                              *t* + 4
 Context read                             *t* + 5
 Context write                            *t* + 7
-Counter read or write (targets 2 and 3)  *t* + 9
+Counter read or write (targets 2 and 3)  *t* + 10
 ======================================== ========================
 
 The status is decided in this order: an unknown opcode gives 1, then a packet
@@ -373,17 +374,17 @@ value to 200/23 ns.
 
 A load replaces the counter's value in the cycle in which it takes effect,
 so that cycle's increment is lost. A step is added on top of that cycle's
-increment. Seconds wrap at 2\ :sup:`32`. An increment write takes effect in
-the cycle after its last word. A captured read takes the counter itself, not
+increment. Seconds wrap at 2\ :sup:`32`. An increment write takes effect
+two cycles after its last word. A captured read takes the counter itself, not
 a lane's copy. Loading nanoseconds of 10\ :sup:`9` or more is not allowed.
 
 A lane samples a registered copy of the time of day, which lags the counter by
 one cycle. A frame whose first beat is accepted in cycle *t* is stamped with
-the counter's value of cycle *t - 1*. A load takes effect in the counter two
-cycles after the cycle in which its request's last word is accepted, so a
-frame accepted three cycles after that word sees the new time. A step takes
-effect one cycle later than a load, three cycles after the last word, and
-frames accepted from four cycles after that word see the stepped time.
+the counter's value of cycle *t - 1*. A load takes effect in the counter
+three cycles after the cycle in which its request's last word is accepted, so
+a frame accepted four cycles after that word sees the new time. A step takes
+effect one cycle later than a load, four cycles after the last word, and
+frames accepted from five cycles after that word see the stepped time.
 
 Where requests meet
 -------------------
@@ -413,8 +414,8 @@ Context write against lane reads   Each lane's copy is written in the first
                                    reaches its lane's copy uses the old word,
                                    a later one the new word. Lanes can switch
                                    up to three cycles apart.
-Time-of-day load or step against   Frames accepted up to two cycles after
-sampling                           a load's last word, or up to three cycles
+Time-of-day load or step against   Frames accepted up to three cycles after
+sampling                           a load's last word, or up to four cycles
                                    after a step's, use the old time, later
                                    ones the new time.
 Configuration request against      The request waits, with ``cfg_in_ready``

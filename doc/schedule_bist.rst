@@ -26,7 +26,9 @@ macro, so the macros see every access, and ``bist_enable``, one cycle later
 than the sequencer sends it: BIST ports from *s + 3*, accesses in *s + 4* to
 *s + 5123*. The sequencer leaves BIST mode in *s + 5123* to *s + 5126*
 (``bist_hold`` falls one cycle after the macros' BIST enables) and raises
-``done`` in *s + 5127*, together with ``fail`` and the failure vector.
+``done`` in *s + 5127*, together with ``fail`` and the failure vector. Each
+memory registers ``bist_hold`` beside its macro, so functional accesses are
+blocked there from *s + 2* to *s + 5126*.
 ``done`` stays high until ``mbist_en`` falls. A collar compares the read
 register beside its macro two cycles after the macro's read, and its fail
 flag stays set until the next clear.

@@ -87,6 +87,8 @@ module config_port #(
   logic [LANES-1:0] pending_context;
   logic pending_tx;
   logic pending_rx;
+  logic pending_tod;
+  logic response_tod;
   logic [31:0] response;
 
   logic [3:0] opcode;
@@ -104,7 +106,6 @@ module config_port #(
   logic [LANES-1:0] lane_select;
   logic [31:0] context_value;
   logic [31:0] read_value;
-  logic        tod_response;
 
   // Split the stored header
   assign opcode = request[11:8];
@@ -148,7 +149,8 @@ module config_port #(
   assign accepted = in_valid && in_ready;
 
   // Finish the access when the last acknowledgement arrives
-  assign complete = (pending_context & ~context_ack) == '0 && !(pending_tx && !tx_counter_ack) && !(pending_rx && !rx_counter_ack);
+  assign complete = (pending_context & ~context_ack) == '0 && !(pending_tx && !tx_counter_ack) && !(pending_rx && !rx_counter_ack)
+                    && !pending_tod;
 
   // Pick the read data of the header's lane and target
   for (genvar l = 0; l < LANES; l++) begin : lane_decode
@@ -164,11 +166,10 @@ module config_port #(
     end
   end
 
-  // A time-of-day read takes its data from the counter's own read register, which loads in the access
-  // cycle (tod_read) and holds until the next read. That read cannot come before this response has gone,
-  // so the response word, sent from WORD0 on, carries the value of the access cycle.
-  assign tod_response = status == STATUS_DONE && is_read && target == TARGET_TOD;
-
+  // A time-of-day read takes its data from the counter's own read register, which loads in the cycle after
+  // the access cycle (tod_read) and holds until the next read. A time-of-day access therefore stays one
+  // cycle longer in ACCESS. The next read cannot come before this response has gone, so the response word,
+  // sent from WORD0 on, carries the value that the read loaded.
   always_comb begin
     if (status != STATUS_DONE || !is_read) begin
       read_value = '0;
@@ -197,6 +198,8 @@ module config_port #(
       pending_context <= '0;
       pending_tx <= 1'b0;
       pending_rx <= 1'b0;
+      pending_tod <= 1'b0;
+      response_tod <= 1'b0;
       tod_write <= 1'b0;
       tod_read <= 1'b0;
       response <= '0;
@@ -235,14 +238,17 @@ module config_port #(
             pending_context <= target == TARGET_CONTEXT ? (is_write ? '1 : lane_select) : '0;
             pending_tx <= target == TARGET_TX_COUNTER;
             pending_rx <= target == TARGET_RX_COUNTER;
+            pending_tod <= target == TARGET_TOD;
             tod_read <= target == TARGET_TOD && is_read;
           end
+          response_tod <= status_next == STATUS_DONE && is_read && target == TARGET_TOD;
           state <= ACCESS;
         end
         ACCESS: begin
           pending_context <= pending_context & ~context_ack;
           pending_tx <= pending_tx && !tx_counter_ack;
           pending_rx <= pending_rx && !rx_counter_ack;
+          pending_tod <= 1'b0;
           if (complete) begin
             response <= read_value;
             out_valid <= 1'b1;
@@ -253,7 +259,7 @@ module config_port #(
         end
         WORD0: begin
           if (out_ready) begin
-            out_data <= tod_response ? tod_read_data : response;
+            out_data <= response_tod ? tod_read_data : response;
             out_last <= 1'b1;
             state <= WORD1;
           end

@@ -57,6 +57,7 @@ module context_store (
   logic [31:0] wdata;
   logic [31:0] rdata;
   logic [31:0] read_data;
+  logic        macro_hold;
   logic        collar_enable;
   logic        collar_read;
   logic        collar_write;
@@ -134,12 +135,22 @@ module context_store (
 
   assign wdata = cfg_wdata & {32{init_done}};
 
+  // Register the BIST hold beside the macro
+  // The sequencer's hold decode reaches every macro on the die, so each takes it over a cycle of its own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_hold <= 1'b0;
+    end else begin
+      macro_hold <= bist_hold;
+    end
+  end
+
   // Macro
   sram_1p_256x32 u_sram (
     .clk        (clk),
     .scan_mode  (scan_mode),
-    .read       (read & ~bist_hold),
-    .write      (write & ~bist_hold),
+    .read       (read & ~macro_hold),
+    .write      (write & ~macro_hold),
     .addr       (address),
     .wdata      (wdata),
     .rdata      (rdata),

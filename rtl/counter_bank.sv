@@ -89,6 +89,7 @@ module counter_bank #(
   logic [31:0]           history2_count;
 
   logic                  write_back;
+  logic                  macro_hold;
   logic                  collar_enable;
   logic                  collar_read;
   logic                  collar_write;
@@ -269,23 +270,44 @@ module counter_bank #(
   assign res_valid = result_lane;
   assign res_count = result_count;
 
-  // Answer configuration one cycle after the result, from the first history register
-  // It holds the count that the access left, so the crossbar reads every bank from a register beside it.
-  assign cfg_done = history1_config;
-  assign cfg_count = history1_count;
+  // Answer configuration two cycles after the result, from a register beside the bank
+  // The first history register holds the count that the access left. Its copy here is zero unless the access
+  // was this bank's, so the crossbar only ORs the four answers and no done signal fans out across the quad
+  // (run rel5: u_tx_counters.bank[0].u_bank.cfg_done to u_tx_counters.cfg_rdata[21], -0.57 ns).
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_done <= 1'b0;
+      cfg_count <= 32'd0;
+    end else begin
+      cfg_done <= history1_config;
+      cfg_count <= history1_config ? history1_count : 32'd0;
+    end
+  end
 
   // Write the result back
   // The sweep writes the idle result count, which is zero
   assign write_back = |result_lane | (result_config & result_write) | ~init_done;
 
+  // Register the BIST hold beside the macro
+  // The sequencer decodes hold from its state and one copy reaches every macro on the die (run rel5:
+  // u_mbist_sequencer.state[3] to transmit bank 0's A_MEN, -0.64 ns). Hold still leads the collar's BIST
+  // enable by one cycle and trails it by two.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      macro_hold <= 1'b0;
+    end else begin
+      macro_hold <= bist_hold;
+    end
+  end
+
   // Macro
   sram_2p_512x32 u_sram (
     .clk          (clk),
     .scan_mode    (scan_mode),
-    .a_read       ((|lane_grant | cfg_grant) & ~bist_hold),
+    .a_read       ((|lane_grant | cfg_grant) & ~macro_hold),
     .a_addr       (grant_word),
     .a_rdata      (rdata),
-    .b_write      (write_back & ~bist_hold),
+    .b_write      (write_back & ~macro_hold),
     .b_addr       (init_done ? result_word : sweep_address),
     .b_wdata      (result_count),
     .bist_en      (collar_enable),

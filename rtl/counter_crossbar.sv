@@ -152,11 +152,11 @@ module counter_crossbar #(
   end
 
   // Answer configuration from the bank that served it, registered once more on the way to the port
-  // The banks lie far apart, so the bank select gets a cycle of its own.
+  // Each bank's answer is zero unless the access was its own, so the gather is an OR of four registers.
   always_comb begin
     answer = '0;
     for (int b = 0; b < 4; b++) begin
-      answer = answer | (bank_cfg_count[b] & {32{bank_cfg_done[b]}});
+      answer = answer | bank_cfg_count[b];
     end
   end
 

@@ -113,8 +113,8 @@ module mbist_sequencer #(
   end
 
   // Drive the bus
-  // The collars register enable, so hold leads the macros' BIST_EN by two cycles and trails it by one, and no
-  // functional access meets a change of BIST_EN.
+  // The collars register enable and the memories register hold, so hold leads the macros' BIST_EN by one
+  // cycle and trails it by two, and no functional access meets a change of BIST_EN.
   assign bist_clear = state == CLEAR;
   assign bist_hold = (state != IDLE) & (state != FINISH) & (state != DONE);
   assign bist_enable = (state == ENTER) | (state == MARCH) | (state == LEAVE);

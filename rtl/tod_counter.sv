@@ -28,6 +28,11 @@ module tod_counter #(
   logic [23:0] capture_fraction;
   logic [31:0] read_value;
 
+  logic               access_write;
+  logic               access_read;
+  logic [2:0]         access_address;
+  logic [31:0]        access_data;
+
   logic               write_load;
   logic               write_step;
   logic [31:0]        step_value;
@@ -41,17 +46,36 @@ module tod_counter #(
   logic [29:0]        nanoseconds_next;
   logic [31:0]        seconds_next;
 
-  // Decode the register writes
-  assign write_load = write && address == 3'd4 && write_data[0];
-  assign write_step = write && address == 3'd5;
+  // Register the access beside the counter
+  // The configuration port's address and data registers lie across the die, and as decoded there they
+  // chose between loading and counting for all 86 bits in the same cycle (run rel5:
+  // u_config_port.address[1] to u_tod_counter.fraction[8], -0.57 ns). Every access therefore takes effect
+  // one cycle after it arrives.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_write <= 1'b0;
+      access_read <= 1'b0;
+      access_address <= 3'd0;
+      access_data <= 32'd0;
+    end else begin
+      access_write <= write;
+      access_read <= read;
+      access_address <= address;
+      access_data <= write_data;
+    end
+  end
 
-  // Hold a step for one cycle and add it from there, so the configuration port's data register, which
-  // also drives the context memories and carries their hold buffers, never reaches the adder.
+  // Decode the register writes
+  assign write_load = access_write && access_address == 3'd4 && access_data[0];
+  assign write_step = access_write && access_address == 3'd5;
+
+  // Hold a step for one cycle and add it from there, so the access data register, which also feeds the
+  // load values, never reaches the adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_value <= '0;
     end else begin
-      step_value <= write_step ? write_data : '0;
+      step_value <= write_step ? access_data : '0;
     end
   end
 
@@ -105,12 +129,12 @@ module tod_counter #(
       load_nanoseconds <= '0;
       load_fraction <= '0;
       increment <= INCREMENT_RESET;
-    end else if (write) begin
-      case (address)
-        3'd0: load_seconds <= write_data;
-        3'd1: load_nanoseconds <= write_data[29:0];
-        3'd2: load_fraction <= write_data[23:0];
-        3'd3: increment <= write_data;
+    end else if (access_write) begin
+      case (access_address)
+        3'd0: load_seconds <= access_data;
+        3'd1: load_nanoseconds <= access_data[29:0];
+        3'd2: load_fraction <= access_data[23:0];
+        3'd3: increment <= access_data;
         default: ;
       endcase
     end
@@ -121,7 +145,7 @@ module tod_counter #(
     if (!rst_n) begin
       capture_nanoseconds <= '0;
       capture_fraction <= '0;
-    end else if (read && address == 3'd0) begin
+    end else if (access_read && access_address == 3'd0) begin
       capture_nanoseconds <= nanoseconds;
       capture_fraction <= fraction;
     end
@@ -133,7 +157,7 @@ module tod_counter #(
   // counter and back through the response multiplexer, and missed setup by 1.65 ns at global routing
   // (run rel2: u_config_port.address[0] to u_config_port.response[18]).
   always_comb begin
-    case (address)
+    case (access_address)
       3'd0: read_value = seconds;
       3'd1: read_value = {2'b00, capture_nanoseconds};
       3'd2: read_value = {8'h00, capture_fraction};
@@ -145,7 +169,7 @@ module tod_counter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (read) begin
+    end else if (access_read) begin
       read_data <= read_value;
     end
   end
