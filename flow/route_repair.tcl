@@ -30,9 +30,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_design.rpt
 
-# Repair setup and hold
+# Repair setup and hold, with a setup margin for the detailed routes
+# Detailed routing and extraction read setup about half a nanosecond worse than these global routes
+# (run rel5: -0.148 ns here, -0.640 ns at sign-off), so the setup repair aims 0.3 ns above zero.
 estimate_parasitics -global_routing
+set ::env(SETUP_SLACK_MARGIN) 0.3
 repair_timing_helper
+unset ::env(SETUP_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_repair_timing.rpt
