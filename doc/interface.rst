@@ -325,7 +325,7 @@ Global, memory BIST                      *t* + 3
 Time of day                              *t* + 4
 Context read                             *t* + 5
 Context write                            *t* + 7
-Counter read or write (targets 2 and 3)  *t* + 10
+Counter read or write (targets 2 and 3)  *t* + 9
 ======================================== ========================
 
 The status is decided in this order: an unknown opcode gives 1, then a packet

@@ -21,12 +21,11 @@ Cycle    Bank
 *a* + 3  R is written through port B, except for a configuration read.
          ``res_valid`` and ``res_count`` go to the lane. A configuration
          access is marked done.
-*a* + 4  H1 holds the configuration result.
-*a* + 5  The bank raises ``cfg_done`` with ``cfg_count``, its registered
-         copy of H1, to the crossbar. ``cfg_count`` is zero in every other
-         cycle.
-*a* + 6  The crossbar has registered the OR of the four banks' counts and
-         raises ``cfg_ack`` with ``cfg_rdata`` to the configuration port.
+*a* + 4  H1 holds the configuration result, and the bank raises
+         ``cfg_done`` with ``cfg_count`` (H1) to the crossbar.
+*a* + 5  The crossbar has registered the count of the bank that the
+         request's index selects and raises ``cfg_ack`` with ``cfg_rdata``
+         to the configuration port.
 ======== ==================================================================
 
 H1 takes R and H2 takes H1 in every cycle. H1 keeps its word and valid bit,
@@ -35,18 +34,18 @@ only its count. A port A read in cycle *a* of the word that R writes through
 port B on the same edge returns an undefined word. H2 holds that update in
 cycle *a + 2* and replaces it.
 
-The configuration result passes through three registers on its way out
+The configuration result passes through two registers on its way out
 because the four banks of a direction lie up to 1.4 mm apart and the
-configuration port sits in the south corridor. Each bank copies its own H1
-into a register beside it, zero unless the access was its own, and the
-crossbar ORs the four copies in the next cycle, so no done signal fans out
+configuration port sits in the south corridor. Each bank answers from its
+own H1, and the crossbar takes the count of the bank that bits 4:3 of the
+request's index select, held since the request, so no done signal fans out
 across a quad and no path crosses the die from a bank select to the port's
 response.
 
 A configuration request seen in cycle *x* is registered in the crossbar and
 pending from *x + 1*. The bank grants it in the first cycle *a* >= *x + 1*
-in which none of its lane slots is full, so ``cfg_ack`` is high in *a + 6*
-(*x + 7* at the earliest). With three lanes each sending at most one request
+in which none of its lane slots is full, so ``cfg_ack`` is high in *a + 5*
+(*x + 6* at the earliest). With three lanes each sending at most one request
 in four cycles, a bank always has a free cycle within four, so the access
 waits only a few cycles. At four lanes a bank can be fully loaded, and then
 the access waits until the load eases.

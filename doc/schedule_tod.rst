@@ -14,16 +14,18 @@ A packet is always taken up to the word with ``cfg_in_last``, whatever its
 length.
 
 The configuration port raises ``tod_write`` in *w + 1* and ``tod_read`` in
-*w + 2*. The time-of-day counter registers every access beside itself, with
-its address and data, and acts on it one cycle later, because the port's
-registers lie across the die from the counter. A load command is applied at
+*w + 2*. The time-of-day counter decodes every access into registers
+beside itself and acts on it one cycle later, because the port's registers
+lie across the die from the counter. The port holds the request's address
+and data until its response has gone. A load command is applied at
 the end of *w + 2*. The counter holds the load values in *w + 3*, and the
 lane copies show the new time from *w + 4*. A step is held for one more
 cycle in a register of the counter and is applied at the end of *w + 3*. The
 counter holds its previous value plus the increment plus the step in
 *w + 4*, and the lane copies show the new time from *w + 5*. The step
-register keeps the access data register, which also feeds the load values,
-off the path through the nanoseconds adder. A new increment is first added
+register keeps the configuration port's data register, which also drives
+the context memories and carries their hold buffers, off the path through
+the nanoseconds adder. A new increment is first added
 at the end of *w + 3*. A read of the seconds returns the counter's seconds
 of *w + 3* and captures its nanoseconds and fraction in the same cycle.
 Reads of addresses 1 and 2 return the last capture, which is 0 after reset.

@@ -270,19 +270,10 @@ module counter_bank #(
   assign res_valid = result_lane;
   assign res_count = result_count;
 
-  // Answer configuration two cycles after the result, from a register beside the bank
-  // The first history register holds the count that the access left. Its copy here is zero unless the access
-  // was this bank's, so the crossbar only ORs the four answers and no done signal fans out across the quad
-  // (run rel5: u_tx_counters.bank[0].u_bank.cfg_done to u_tx_counters.cfg_rdata[21], -0.57 ns).
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_done <= 1'b0;
-      cfg_count <= 32'd0;
-    end else begin
-      cfg_done <= history1_config;
-      cfg_count <= history1_config ? history1_count : 32'd0;
-    end
-  end
+  // Answer configuration one cycle after the result, from the first history register
+  // It holds the count that the access left, so the crossbar reads every bank from a register beside it.
+  assign cfg_done = history1_config;
+  assign cfg_count = history1_count;
 
   // Write the result back
   // The sweep writes the idle result count, which is zero

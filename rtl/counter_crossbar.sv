@@ -152,13 +152,10 @@ module counter_crossbar #(
   end
 
   // Answer configuration from the bank that served it, registered once more on the way to the port
-  // Each bank's answer is zero unless the access was its own, so the gather is an OR of four registers.
-  always_comb begin
-    answer = '0;
-    for (int b = 0; b < 4; b++) begin
-      answer = answer | bank_cfg_count[b];
-    end
-  end
+  // The slot's bank bits pick the answer. They hold from the request until the next one, so no done signal
+  // fans out across the quad to gate the counts (run rel5: u_tx_counters.bank[0].u_bank.cfg_done to
+  // u_tx_counters.cfg_rdata[21], -0.57 ns).
+  assign answer = bank_cfg_count[slot_index[4:3]];
 
   always_ff @(posedge clk or negedge crossbar_rst_n) begin
     if (!crossbar_rst_n) begin

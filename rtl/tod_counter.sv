@@ -28,13 +28,14 @@ module tod_counter #(
   logic [23:0] capture_fraction;
   logic [31:0] read_value;
 
-  logic               access_write;
-  logic               access_read;
-  logic [2:0]         access_address;
-  logic [31:0]        access_data;
-
+  logic               write_seconds;
+  logic               write_nanoseconds;
+  logic               write_fraction;
+  logic               write_increment;
   logic               write_load;
   logic               write_step;
+  logic               read_access;
+  logic [2:0]         read_address;
   logic [31:0]        step_value;
   logic signed [33:0] step;
   logic [24:0]        fraction_sum;
@@ -46,36 +47,40 @@ module tod_counter #(
   logic [29:0]        nanoseconds_next;
   logic [31:0]        seconds_next;
 
-  // Register the access beside the counter
-  // The configuration port's address and data registers lie across the die, and as decoded there they
-  // chose between loading and counting for all 86 bits in the same cycle (run rel5:
-  // u_config_port.address[1] to u_tod_counter.fraction[8], -0.57 ns). Every access therefore takes effect
-  // one cycle after it arrives.
+  // Decode each access into a register beside the counter
+  // The configuration port's address and data registers lie across the die, and as decoded in one cycle
+  // they chose between loading and counting for all 86 bits (run rel5: u_config_port.address[1] to
+  // u_tod_counter.fraction[8], -0.57 ns). Every access therefore takes effect one cycle after it arrives.
+  // The port holds address and data until its response has gone, so they are still valid then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      access_write <= 1'b0;
-      access_read <= 1'b0;
-      access_address <= 3'd0;
-      access_data <= 32'd0;
+      write_seconds <= 1'b0;
+      write_nanoseconds <= 1'b0;
+      write_fraction <= 1'b0;
+      write_increment <= 1'b0;
+      write_load <= 1'b0;
+      write_step <= 1'b0;
+      read_access <= 1'b0;
+      read_address <= 3'd0;
     end else begin
-      access_write <= write;
-      access_read <= read;
-      access_address <= address;
-      access_data <= write_data;
+      write_seconds <= write && address == 3'd0;
+      write_nanoseconds <= write && address == 3'd1;
+      write_fraction <= write && address == 3'd2;
+      write_increment <= write && address == 3'd3;
+      write_load <= write && address == 3'd4 && write_data[0];
+      write_step <= write && address == 3'd5;
+      read_access <= read;
+      read_address <= address;
     end
   end
 
-  // Decode the register writes
-  assign write_load = access_write && access_address == 3'd4 && access_data[0];
-  assign write_step = access_write && access_address == 3'd5;
-
-  // Hold a step for one cycle and add it from there, so the access data register, which also feeds the
-  // load values, never reaches the adder.
+  // Hold a step for one cycle and add it from there, so the configuration port's data register, which
+  // also drives the context memories and carries their hold buffers, never reaches the adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step_value <= '0;
     end else begin
-      step_value <= write_step ? access_data : '0;
+      step_value <= write_step ? write_data : '0;
     end
   end
 
@@ -129,14 +134,19 @@ module tod_counter #(
       load_nanoseconds <= '0;
       load_fraction <= '0;
       increment <= INCREMENT_RESET;
-    end else if (access_write) begin
-      case (access_address)
-        3'd0: load_seconds <= access_data;
-        3'd1: load_nanoseconds <= access_data[29:0];
-        3'd2: load_fraction <= access_data[23:0];
-        3'd3: increment <= access_data;
-        default: ;
-      endcase
+    end else begin
+      if (write_seconds) begin
+        load_seconds <= write_data;
+      end
+      if (write_nanoseconds) begin
+        load_nanoseconds <= write_data[29:0];
+      end
+      if (write_fraction) begin
+        load_fraction <= write_data[23:0];
+      end
+      if (write_increment) begin
+        increment <= write_data;
+      end
     end
   end
 
@@ -145,7 +155,7 @@ module tod_counter #(
     if (!rst_n) begin
       capture_nanoseconds <= '0;
       capture_fraction <= '0;
-    end else if (access_read && access_address == 3'd0) begin
+    end else if (read_access && read_address == 3'd0) begin
       capture_nanoseconds <= nanoseconds;
       capture_fraction <= fraction;
     end
@@ -157,7 +167,7 @@ module tod_counter #(
   // counter and back through the response multiplexer, and missed setup by 1.65 ns at global routing
   // (run rel2: u_config_port.address[0] to u_config_port.response[18]).
   always_comb begin
-    case (access_address)
+    case (read_address)
       3'd0: read_value = seconds;
       3'd1: read_value = {2'b00, capture_nanoseconds};
       3'd2: read_value = {8'h00, capture_fraction};
@@ -169,7 +179,7 @@ module tod_counter #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_data <= '0;
-    end else if (access_read) begin
+    end else if (read_access) begin
       read_data <= read_value;
     end
   end
