@@ -6,8 +6,8 @@ from pathlib import Path
 
 from oam_model import (
     CFM_ETHERTYPE, DMM, DMR, LMM, LMR, OP_WRITE, OPCODE_NAMES, TARGET_CONTEXT, TARGET_TIME,
-    TIME_COMMAND, TIME_FRACTION, TIME_INCREMENT, TIME_NANOSECONDS, TIME_SECONDS, Context, OamModel,
-    append_fcs, beats_length, fcs_good, frame_to_beats, request_header,
+    TIME_COMMAND, TIME_FRACTION, TIME_INCREMENT, TIME_LOAD_DELAY, TIME_NANOSECONDS, TIME_SECONDS, Context,
+    OamModel, append_fcs, beats_length, fcs_good, frame_to_beats, request_header,
 )
 
 SEED = 0x0A31
@@ -144,7 +144,7 @@ def generate():
     for address, value in ((TIME_INCREMENT, 0), (TIME_SECONDS, STAMP_SECONDS),
                            (TIME_NANOSECONDS, STAMP_NANOSECONDS), (TIME_FRACTION, 0), (TIME_COMMAND, 1)):
         model.configure([request_header(OP_WRITE, TARGET_TIME, address), value])
-    model.run(3)
+    model.run(TIME_LOAD_DELAY + 1)
     lines.append(record(KIND_TIME, (STAMP_SECONDS << 32) | STAMP_NANOSECONDS))
     print(f"time of day {STAMP_SECONDS:#010x} s {STAMP_NANOSECONDS} ns, increment 0")
 

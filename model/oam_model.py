@@ -1,5 +1,6 @@
 # Whitstable-OAM reference model
 
+import copy
 from dataclasses import dataclass, field
 
 LANES = 3
@@ -366,13 +367,34 @@ TIME_STEP = 5
 
 IDENTITY = 0x4F414D00
 
-# Cycles from a request's last word to the counter holding a load or a step
-TIME_LOAD_DELAY = 2
-TIME_STEP_DELAY = 3
+# Cycles from a request's last word to the counter holding a load or a step, to the first counter value
+# that includes a new increment, and to the counter value that a seconds read returns and captures
+TIME_LOAD_DELAY = 3
+TIME_STEP_DELAY = 4
+TIME_INCREMENT_DELAY = 4
+TIME_READ_DELAY = 3
 
 
 def request_header(opcode, target, address, lane=0):
     return (opcode << 28) | (target << 24) | (lane << 20) | (address & 0xFFFF)
+
+
+# Move the time of day into a cycle, with the accesses due in it
+def _advance_time(time, actions, cycle):
+    due = [action for action in actions if action[0] == cycle]
+    loads = [action for action in due if action[1] == "load"]
+    steps = sum(action[2] for action in due if action[1] == "step")
+    for action in due:
+        if action[1] == "increment":
+            time.increment = action[2]
+
+    # Replace the increment on a load, add a step on top of it
+    if loads:
+        time.load(*loads[-1][2])
+        if steps:
+            time.advance(0, steps)
+    else:
+        time.advance(1, steps)
 
 
 class OamModel:
@@ -384,6 +406,7 @@ class OamModel:
         self.time = TimeOfDay()
         self.time_sample = self.time.now()
         self.time_actions = []
+        self.increment = DEFAULT_INCREMENT
         self.cycle = 0
         self.load_seconds = 0
         self.load_nanoseconds = 0
@@ -399,18 +422,15 @@ class OamModel:
     def clock(self):
         self.time_sample = self.time.now()
         self.cycle += 1
-        due = [action for action in self.time_actions if action[0] == self.cycle]
+        _advance_time(self.time, self.time_actions, self.cycle)
         self.time_actions = [action for action in self.time_actions if action[0] != self.cycle]
-        loads = [action for action in due if action[1] == "load"]
-        steps = sum(action[2] for action in due if action[1] == "step")
 
-        # Replace the increment on a load, add a step on top of it
-        if loads:
-            self.time.load(*loads[-1][2])
-            if steps:
-                self.time.advance(0, steps)
-        else:
-            self.time.advance(1, steps)
+    # Counter value a number of cycles on, with the accesses already made
+    def time_ahead(self, cycles):
+        time = copy.copy(self.time)
+        for cycle in range(self.cycle + 1, self.cycle + cycles + 1):
+            _advance_time(time, self.time_actions, cycle)
+        return time
 
     def run(self, cycles):
         for _ in range(cycles):
@@ -482,15 +502,16 @@ class OamModel:
     def _serve_time(self, address, write, value):
         if not write:
             if address == TIME_SECONDS:
-                self.captured_nanoseconds = self.time.nanoseconds
-                self.captured_fraction = self.time.fraction
-                return STATUS_DONE, self.time.seconds
+                captured = self.time_ahead(TIME_READ_DELAY)
+                self.captured_nanoseconds = captured.nanoseconds
+                self.captured_fraction = captured.fraction
+                return STATUS_DONE, captured.seconds
             if address == TIME_NANOSECONDS:
                 return STATUS_DONE, self.captured_nanoseconds
             if address == TIME_FRACTION:
                 return STATUS_DONE, self.captured_fraction
             if address == TIME_INCREMENT:
-                return STATUS_DONE, self.time.increment
+                return STATUS_DONE, self.increment
             return STATUS_UNKNOWN, 0
 
         if address == TIME_SECONDS:
@@ -500,7 +521,8 @@ class OamModel:
         elif address == TIME_FRACTION:
             self.load_fraction = value & FRACTION_MASK
         elif address == TIME_INCREMENT:
-            self.time.increment = value
+            self.increment = value
+            self.time_actions.append((self.cycle + TIME_INCREMENT_DELAY, "increment", value))
         elif address == TIME_COMMAND:
             if value & 1:
                 load = (self.load_seconds, self.load_nanoseconds, self.load_fraction)

@@ -29,6 +29,22 @@ package tb_oam_pkg;
   // A lane update is granted at most this many cycles after its frame's acceptance
   localparam int GRANT_MARGIN = 16;
 
+  // Cycles from a request's last word to the counter holding a load or a step, to the first counter value
+  // that includes a new increment, and to the counter value that a seconds read returns and captures
+  localparam int TOD_LOAD_DELAY = 3;
+  localparam int TOD_STEP_DELAY = 4;
+  localparam int TOD_INCREMENT_DELAY = 4;
+  localparam int TOD_READ_DELAY = 3;
+
+  // Cycles from a request's last word to its first response word, with no lane traffic near the access.
+  // Context writes are not timed, since the interface gives t + 7 and the context store and configuration
+  // schedules give t + 6.
+  localparam int RESPONSE_REFUSED = 3;
+  localparam int RESPONSE_REGISTER = 3;
+  localparam int RESPONSE_TOD = 4;
+  localparam int RESPONSE_CONTEXT_READ = 5;
+  localparam int RESPONSE_COUNTER = 10;
+
   localparam int OPCODE_CCM = 1;
   localparam int OPCODE_LBM = 3;
   localparam int OPCODE_LMR = 42;
@@ -526,6 +542,7 @@ package tb_oam_pkg;
     effect_e effect;
     int first_cycle;
     int last_cycle;
+    int valid_cycle;
     int response_cycle;
     bit [31:0] response[2];
     int response_words;
@@ -542,6 +559,7 @@ package tb_oam_pkg;
       effect = EFFECT_NONE;
       first_cycle = -1;
       last_cycle = -1;
+      valid_cycle = -1;
       response_words = 0;
       done = 1'b0;
     endfunction
@@ -552,6 +570,26 @@ package tb_oam_pkg;
 
     function bit [15:0] address();
       return words[0][15:0];
+    endfunction
+
+    // Cycles from the last word to the first response word, -1 if not timed, and whether lane traffic can
+    // add a wait
+    function int response_delay(output bit waits);
+      waits = 1'b0;
+      if (expect_status != 0)
+        return RESPONSE_REFUSED;
+      case (target())
+        4'd1: begin
+          waits = 1'b1;
+          return words[0][31:28] == 4'd1 ? RESPONSE_CONTEXT_READ : -1;
+        end
+        4'd2, 4'd3: begin
+          waits = 1'b1;
+          return RESPONSE_COUNTER;
+        end
+        4'd4: return RESPONSE_TOD;
+        default: return RESPONSE_REGISTER;
+      endcase
     endfunction
   endclass
 
@@ -868,6 +906,7 @@ module tb_oam;
   bit [31:0] cfg_previous_data = '0;
   bit cfg_previous_last = 1'b0;
   int cfg_responses = 0;
+  int last_sop_any = -1_000_000;
 
   // Test clock domain
   bit test_mode_hold = 1'b0;
@@ -1269,6 +1308,21 @@ module tb_oam;
     tod_new_segment(at, status == 2, seconds, nanoseconds, fraction);
   endfunction
 
+  // Add a new increment from the counter value of cycle at on. Before time zero is known the time stays
+  // unknown from there until the next load.
+  function automatic void tod_apply_increment(int at, bit [31:0] increment);
+    bit [31:0] seconds;
+    bit [31:0] nanoseconds;
+    bit [23:0] fraction;
+    int status;
+    status = tod_at(at - 1, seconds, nanoseconds, fraction);
+    tod_increment = increment;
+    if (status == 0)
+      tod_new_segment(at - 1, 1'b0, seconds, nanoseconds, fraction);
+    else
+      tod_new_segment(at, 1'b1, '0, '0, '0);
+  endfunction
+
   // Flush every scoreboard when the core reset acts
   function automatic void flush_all();
     for (int d = 0; d < 2; d++)
@@ -1424,6 +1478,7 @@ module tb_oam;
       state.flight.push_back(frame);
       state.frame_open = 1'b1;
       state.last_sop = cycle;
+      last_sop_any = cycle;
     end else if (!state.frame_open) begin
       fail($sformatf("bench: %s sent a beat outside a frame", lane_name(dir, lane)));
     end
@@ -1698,6 +1753,10 @@ module tb_oam;
       if (cfg_outstanding.size() == 0)
         fail($sformatf("response word 0x%08x with no complete request", cfg_out_data));
       request = cfg_outstanding[0];
+      if (request.valid_cycle < 0) begin
+        request.valid_cycle = cycle;
+        check_response_time(request);
+      end
       if (cfg_out_ready) begin
         if (request.response_words == 0 && cfg_out_last)
           fail($sformatf("response to %s has last set on its first word", request.name));
@@ -1755,15 +1814,31 @@ module tb_oam;
         endcase
       EFFECT_TOD_LOAD:
         if (data[0])
-          tod_new_segment(cycle + 2, 1'b0, load_seconds, load_nanoseconds, load_fraction);
+          tod_new_segment(cycle + TOD_LOAD_DELAY, 1'b0, load_seconds, load_nanoseconds, load_fraction);
       EFFECT_TOD_STEP:
-        tod_apply_step(cycle + 3, int'(data));
-      EFFECT_TOD_INCREMENT: begin
-        tod_increment = data;
-        tod_new_segment(cycle + 1, 1'b1, '0, '0, '0);
-      end
+        tod_apply_step(cycle + TOD_STEP_DELAY, int'(data));
+      EFFECT_TOD_INCREMENT:
+        tod_apply_increment(cycle + TOD_INCREMENT_DELAY, data);
       default: ;
     endcase
+  endfunction
+
+  // The first response word comes in the cycle that the response timing gives. Only a counter or context
+  // access may come later, and only with a start of packet on some lane near it.
+  function automatic void check_response_time(CfgRequest request);
+    int nominal;
+    int delay;
+    bit waits;
+    bit quiet;
+    nominal = request.response_delay(waits);
+    if (nominal < 0)
+      return;
+    delay = request.valid_cycle - request.last_cycle;
+    quiet = last_sop_any < request.last_cycle - GRANT_MARGIN;
+    if (delay < nominal || (delay > nominal && (!waits || quiet)))
+      fail($sformatf("%s: first response word %0d cycles after the last request word (cycle %0d), expected %0d%s",
+                     request.name, delay, request.last_cycle, nominal,
+                     {text_if(waits && !quiet, " or later"), text_if(waits && quiet, " with no lane traffic near it")}));
   endfunction
 
   function automatic void check_response(CfgRequest request);
@@ -2973,30 +3048,22 @@ module tb_oam;
     bit [31:0] nanoseconds;
     bit [31:0] fraction;
     bit [31:0] seconds;
-    bit found;
-    int status;
+    bit [31:0] expected_seconds;
+    bit [31:0] expected_nanoseconds;
+    bit [23:0] expected_fraction;
+    int at;
     seconds_read = read_request("time-of-day seconds read", 4, 0, 0);
     cfg_do(seconds_read);
     seconds = seconds_read.response[1];
     read_value("captured nanoseconds read", 4, 0, 1, nanoseconds);
     read_value("captured fraction read", 4, 0, 2, fraction);
-    found = 1'b0;
-    status = 0;
-    for (int at = seconds_read.last_cycle - 2; at <= seconds_read.response_cycle; at++) begin
-      bit [31:0] s;
-      bit [31:0] ns;
-      bit [23:0] f;
-      status = tod_at(at, s, ns, f);
-      if (status != 0)
-        break;
-      if (s == seconds && ns == nanoseconds && f == fraction[23:0])
-        found = 1'b1;
-    end
-    if (status != 0)
+    at = seconds_read.last_cycle + TOD_READ_DELAY;
+    if (tod_at(at, expected_seconds, expected_nanoseconds, expected_fraction) != 0)
       fail($sformatf("bench: %s: time of day not predictable", what));
-    if (!found || fraction[31:24] != 8'h00)
-      fail($sformatf("%s: captured %0d s %0d ns fraction 0x%08x, not the time of day of cycles %0d to %0d", what,
-                     seconds, nanoseconds, fraction, seconds_read.last_cycle - 2, seconds_read.response_cycle));
+    if (seconds != expected_seconds || nanoseconds != expected_nanoseconds || fraction != 32'(expected_fraction))
+      fail($sformatf("%s: captured %0d s %0d ns fraction 0x%08x, expected %0d s %0d ns fraction 0x%06x (time of cycle %0d, %0d cycles after the last request word)",
+                     what, seconds, nanoseconds, fraction, expected_seconds, expected_nanoseconds, expected_fraction, at,
+                     TOD_READ_DELAY));
     note($sformatf("%s: captured %0d s %0d ns fraction 0x%06x", what, seconds, nanoseconds, fraction));
   endtask
 
@@ -3097,8 +3164,13 @@ module tb_oam;
     drain();
     check_capture("capture after load and steps");
 
+    note("config: increment changed to 10 ns under delay measurement frames");
+    stamp_stream(10);
+    tick(20);
     cfg_do(tod_write(3, 32'h0A00_0000));
     read_expect("increment read back", 4, 0, 3, 32'h0A00_0000);
+    drain();
+    check_capture("capture after the increment change");
     cfg_do(tod_write(0, 32'd7));
     cfg_do(tod_write(1, 32'd0));
     cfg_do(tod_write(2, 32'h0));

@@ -256,42 +256,81 @@ def test_default_increment_drift():
     assert error <= Fraction(1, 2)
 
 
-def test_step_and_load_timing():
+def time_units(time):
+    return (time.nanoseconds << FRACTION_BITS) + time.fraction
+
+
+def stopped_time():
+    # Stop the counter with a zero increment, three default increments after reset
     model = OamModel()
     model.configure([request_header(OP_WRITE, TARGET_TIME, TIME_INCREMENT), 0])
+    model.run(4)
+    assert model.time_sample == model.time.now() == TimeStamp(0, 26)
+    return model
+
+
+def test_step_and_load_timing():
+    model = stopped_time()
+    stopped = model.time.now()
     model.configure([request_header(OP_WRITE, TARGET_TIME, TIME_SECONDS), 10])
     model.configure([request_header(OP_WRITE, TARGET_TIME, TIME_NANOSECONDS), 500])
     model.configure([request_header(OP_WRITE, TARGET_TIME, TIME_COMMAND), 1])
     samples = []
-    for _ in range(3):
+    for _ in range(4):
         model.clock()
         samples.append(model.time_sample)
-    assert samples == [TimeStamp(0, 0), TimeStamp(0, 0), TimeStamp(10, 500)]
+    assert samples == [stopped] * 3 + [TimeStamp(10, 500)]
 
     # Check that a step lands one cycle after a load would
     model.configure([request_header(OP_WRITE, TARGET_TIME, TIME_STEP), (-501) & 0xFFFFFFFF])
     samples = []
-    for _ in range(4):
+    for _ in range(5):
         model.clock()
         samples.append(model.time_sample)
-    assert samples == [TimeStamp(10, 500)] * 3 + [TimeStamp(9, NS_PER_SECOND - 1)]
+    assert samples == [TimeStamp(10, 500)] * 4 + [TimeStamp(9, NS_PER_SECOND - 1)]
     model.configure([request_header(OP_WRITE, TARGET_TIME, TIME_STEP), 999_999_999])
-    model.run(3)
+    model.run(4)
     assert model.time_sample == TimeStamp(9, NS_PER_SECOND - 1)
     model.clock()
     assert model.time_sample == TimeStamp(10, NS_PER_SECOND - 2)
+
+
+def test_increment_first_added_after_three_cycles():
+    model = OamModel()
+    model.run(10)
+    model.configure([request_header(OP_WRITE, TARGET_TIME, TIME_INCREMENT), 3 << FRACTION_BITS])
+    assert model.configure([request_header(OP_READ, TARGET_TIME, TIME_INCREMENT)])[1] == 3 << FRACTION_BITS
+    differences = []
+    for _ in range(6):
+        before = time_units(model.time)
+        model.clock()
+        differences.append(time_units(model.time) - before)
+    assert differences == [DEFAULT_INCREMENT] * 3 + [3 << FRACTION_BITS] * 3
 
 
 def test_read_captures_nanoseconds_and_fraction():
     model = OamModel()
     model.run(200)
     seconds = model.configure([request_header(OP_READ, TARGET_TIME, TIME_SECONDS)])[1]
+    model.run(3)
     captured = (model.time.nanoseconds, model.time.fraction)
     model.run(5)
     nanoseconds = model.configure([request_header(OP_READ, TARGET_TIME, TIME_NANOSECONDS)])[1]
     fraction = model.configure([request_header(OP_READ, TARGET_TIME, TIME_FRACTION)])[1]
     assert seconds == 0 and (nanoseconds, fraction) == captured
-    assert nanoseconds + Fraction(fraction, 1 << 24) == Fraction(200 * DEFAULT_INCREMENT, 1 << 24)
+    assert nanoseconds + Fraction(fraction, 1 << 24) == Fraction(203 * DEFAULT_INCREMENT, 1 << 24)
+
+
+@pytest.mark.parametrize("wait, offset", [(0, 0), (1, 1000)])
+def test_read_captures_a_step_from_its_cycle(wait, offset):
+    # The step lands four cycles after its write and the read captures three cycles after its own
+    model = stopped_time()
+    stopped = model.time.now()
+    model.configure([request_header(OP_WRITE, TARGET_TIME, TIME_STEP), 1000])
+    model.run(wait)
+    seconds = model.configure([request_header(OP_READ, TARGET_TIME, TIME_SECONDS)])[1]
+    nanoseconds = model.configure([request_header(OP_READ, TARGET_TIME, TIME_NANOSECONDS)])[1]
+    assert (seconds, nanoseconds) == (stopped.seconds, stopped.nanoseconds + offset)
 
 
 # Configuration port
