@@ -6,7 +6,12 @@ together. Every run prints the egress latency and its spread as figures and
 ends with ``BENCH PASS`` or ``BENCH FAIL``. In every run the bench models
 each bank's round-robin arbiter from the starts of packet it sees, and when a
 counter is read back at the end, each count that a frame carried must equal
-that frame's place in the modelled grant order.
+that frame's place in the modelled grant order. Every configuration response
+must start in the cycle that the interface's response timing gives, counted
+from the request's last word. A counter or context access may start later
+only when some lane accepted a start of packet from 16 cycles before that
+word on. Context writes are not timed: the interface gives *t* + 7, while the
+context store and configuration schedules give *t* + 6.
 
 ================ ==============================================================
 Run              What it drives and checks
@@ -44,8 +49,10 @@ resets           Each reset held for exactly four cycles of its own clock, as
                  the release that Resets gives, no earlier and no later.
 config           Context, counter and time-of-day registers, default
                  increment, load and step, malformed packets. Steps of almost
-                 a second both ways, and walking ones, walking zeros and
-                 random words through a counter of every bank.
+                 a second both ways, an increment change under delay
+                 measurement frames, each captured read against the counter
+                 of *w + 3*, and walking ones, walking zeros and random words
+                 through a counter of every bank.
 mbist            The procedure of the memory BIST user guide, twice without a
                  reset: lanes refusing beats from the second cycle, status
                  read while the test runs, ``mbist_done`` exactly 5,127
@@ -211,11 +218,9 @@ fire in the ``resets`` run before the first reset has acted. The assertion
 holds from reset on, the gate-level runs have no assertions, and sign-off's
 RTL runs start from zero, so this is listed rather than fixed.
 
-The first cycle in which a new time-of-day increment is added is not
-checked. The time-of-day schedule adds it first at the end of *w + 2*,
-while the reference model adds it from the cycle after the write, and the
-bench treats the time as unknown after an increment write until the next
-load. A wrong first cycle of the increment would pass the bench.
+The bench and the reference model add a new time-of-day increment first at
+the end of *w + 3*, as the time-of-day schedule gives it. Before time zero is
+known the bench treats the time as unknown from *w + 4* until the next load.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
