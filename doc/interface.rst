@@ -324,7 +324,7 @@ Status 1 or 2                            *t* + 3
 Global, memory BIST                      *t* + 3
 Time of day                              *t* + 4
 Context read                             *t* + 5
-Context write                            *t* + 7
+Context write                            *t* + 6
 Counter read or write (targets 2 and 3)  *t* + 9
 ======================================== ========================
 
