@@ -10,8 +10,7 @@ that frame's place in the modelled grant order. Every configuration response
 must start in the cycle that the interface's response timing gives, counted
 from the request's last word. A counter or context access may start later
 only when some lane accepted a start of packet from 16 cycles before that
-word on. Context writes are not timed: the interface gives *t* + 7, while the
-context store and configuration schedules give *t* + 6.
+word on.
 
 ================ ==============================================================
 Run              What it drives and checks

@@ -36,14 +36,13 @@ package tb_oam_pkg;
   localparam int TOD_INCREMENT_DELAY = 4;
   localparam int TOD_READ_DELAY = 3;
 
-  // Cycles from a request's last word to its first response word, with no lane traffic near the access.
-  // Context writes are not timed, since the interface gives t + 7 and the context store and configuration
-  // schedules give t + 6.
+  // Cycles from a request's last word to its first response word, with no lane traffic near the access
   localparam int RESPONSE_REFUSED = 3;
   localparam int RESPONSE_REGISTER = 3;
   localparam int RESPONSE_TOD = 4;
   localparam int RESPONSE_CONTEXT_READ = 5;
-  localparam int RESPONSE_COUNTER = 10;
+  localparam int RESPONSE_CONTEXT_WRITE = 6;
+  localparam int RESPONSE_COUNTER = 9;
 
   localparam int OPCODE_CCM = 1;
   localparam int OPCODE_LBM = 3;
@@ -572,8 +571,7 @@ package tb_oam_pkg;
       return words[0][15:0];
     endfunction
 
-    // Cycles from the last word to the first response word, -1 if not timed, and whether lane traffic can
-    // add a wait
+    // Cycles from the last word to the first response word, and whether lane traffic can add a wait
     function int response_delay(output bit waits);
       waits = 1'b0;
       if (expect_status != 0)
@@ -581,7 +579,7 @@ package tb_oam_pkg;
       case (target())
         4'd1: begin
           waits = 1'b1;
-          return words[0][31:28] == 4'd1 ? RESPONSE_CONTEXT_READ : -1;
+          return words[0][31:28] == 4'd1 ? RESPONSE_CONTEXT_READ : RESPONSE_CONTEXT_WRITE;
         end
         4'd2, 4'd3: begin
           waits = 1'b1;
@@ -1831,8 +1829,6 @@ module tb_oam;
     bit waits;
     bit quiet;
     nominal = request.response_delay(waits);
-    if (nominal < 0)
-      return;
     delay = request.valid_cycle - request.last_cycle;
     quiet = last_sop_any < request.last_cycle - GRANT_MARGIN;
     if (delay < nominal || (delay > nominal && (!waits || quiet)))
