@@ -65,8 +65,9 @@ macro-row-nets:
 	  openroad -exit -no_init -no_splash -threads 4 scripts/macro_row_nets.tcl
 
 # Repair the routed design on its extracted parasitics, then fill, stream and picture it
-# flow/eco.tcl repairs on the sign-off tool's way of extracting and takes out only the wires of the nets that
-# it changes; flow/eco_route.tcl routes those and repairs antennas. make layout stops before this stage.
+# flow/eco_extract.tcl extracts as the sign-off tool does, flow/eco.tcl repairs on that extraction and takes
+# out only the wires of the nets that it changes, and flow/eco_route.tcl routes those and repairs antennas.
+# make layout stops before this stage.
 ECO_RESULTS = $(FLOW_RESULTS)eco
 ECO_REPORTS = $(subst /results/,/reports/,$(ECO_RESULTS))
 ECO = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco
@@ -77,11 +78,14 @@ eco:
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(ECO_REPORTS)/6_final.png
 
-$(ECO_RESULTS)/5_eco_grt.odb: $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/global_route.tcl
+$(ECO_RESULTS)/5_eco_in.spef: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
 	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
 	cp $(addprefix $(FLOW_RESULTS)/,2_floorplan.odb scan_chains.txt power_sources.txt clock_cells.txt) $(ECO_RESULTS)/
+	$(ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+
+$(ECO_RESULTS)/5_eco_grt.odb: $(ECO_RESULTS)/5_eco_in.spef flow/eco.tcl flow/global_route.tcl flow/layer_rc.tcl
 	$(ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_grt.odb flow/eco_route.tcl
