@@ -86,9 +86,8 @@ global_route -start_incremental
 # Repair
 # Use the Steiner estimate for the nets that the repair makes or changes, and the extraction for all others.
 # The resizer's routed source (detailed_routing, which repair_timing picks on a routed block) builds each
-# net's tree from the global routes that it loads from the guides, and on this database some of those
-# miss a pin that detailed routing or its antenna repair added later: repair_design stopped with RSZ-0074
-# (net12624, route to 2 of 3 pins). With no source at all, the new nets would have no wire (EST-0027),
+# net's tree from the global routes that it loads from the guides, and on rel5's database those do not
+# reach every pin of some nets: repair_design stopped with RSZ-0074 (net12624, route to 2 of 3 pins). With no source at all, the new nets would have no wire (EST-0027),
 # which sized run rel3eco's buffers for pin loads alone.
 est::set_parasitics_src placement
 repair_design -verbose
