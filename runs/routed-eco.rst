@@ -126,7 +126,8 @@ Hold, func, typical               -0.044 ns, 2 ep         +0.094 ns
 Output hold, fast                 24 ep, -0.023 ns        pass
 Slew pins, slow                   107 (4.29 ns)           44 (3.91 ns)
 Capacitance pins, slow/typ/fast   93 / 20 / 2             20 / 4 / 4
-Port-register skew, slow          0.507 ns                not finished
+Port-register skew, slow          0.507 ns                0.508 ns
+Clock-pin slew, typical           pass                    112 ps, pass
 Routing, antenna, placement       pass                    pass
 Parasitics, corners               pass                    pass
 Nets routed again                 \-                      973, and the diodes'
@@ -153,10 +154,10 @@ fewer nets.
 What failed or went unchecked
 -----------------------------
 
-The clocks group (port-register skew, clock-pin slew) had not finished when
-this record was written, 38 minutes into the run, so no clock figure is
-given for the ECO; its result goes to /var/cache/eco-signoff-1/report.json.
-No clock buffer was added or resized. Drc, lvs, ir, power, equivalence,
+The run ended SIGNOFF PARTIAL after 42 minutes, with slack, electrical and
+clocks open. Port-register skew stays over its bar as in rel5 (0.508 ns at
+lane 2's time_hold[16], against 0.5), since no clock buffer was added or
+resized. Drc, lvs, ir, power, equivalence,
 gatesim, crossings and the other groups were not run on lanes3eco, so the
 result is not signed off. ``make layout`` does not use the ECO.
 
