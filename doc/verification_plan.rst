@@ -177,9 +177,11 @@ changes and drawn again. The resets run's
 sweep catches one that no earlier run reached: with the reset stage of the
 receive crossbar stuck released, a counter write still pending in the
 crossbar when the core reset hits survives it and lands after the sweep.
-The survivors below, five in the present draw and the ``field_mark`` one
-before it, change no port output for any input that the interface allows,
-so no bench check can catch them:
+The draw on the RTL with the time-of-day accesses and the BIST hold
+registered catches 28 of the 30 mutants over all modules and 16 of the 20
+in control logic. Its six survivors are all in the table below, the
+``field_mark`` one among them. They change no port output for any input
+that the interface allows, so no bench check can catch them:
 
 ========================================== ==================================================
 Survivor                                   Why no legal input shows it

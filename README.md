@@ -66,7 +66,7 @@ a row names it, and release 1.0's otherwise.
 | DRC | clean, no waiver | rel4: 0 markers from the front-end, back-end and well rules, extra rules not finished; rel1: 0 markers, whole deck, no waiver; not run on rel5 | signoff, drc |
 | TopMetal2 | none in the block | rel5: 0 shapes | `make check-tm2` |
 | Gate-level bench, RTL comparison | pass | rel5: pass on the synthesized and final netlists; the RTL comparison matches every register | signoff, gatesim, rtl |
-| Mutants | 26 of 30 and 14 of 20 | rel4 (the RTL of rel5): 28 of 30 and 17 of 20, five survivors listed in the verification plan | signoff, mutants |
+| Mutants | 26 of 30 and 14 of 20 | RTL of rel6 (CI rehearsal of 3601713 and `signoff run --only lock,design,bench,coverage,mutants`): 28 of 30 and 16 of 20, survivors 6 and 22, and 90, 97, 98 and 100 in the control draw | signoff, mutants |
 | Coverage | 90% of lines and branches | rel4: passed | signoff, coverage |
 
 ## Status
@@ -112,7 +112,7 @@ Verilator, Icarus Verilog, OpenROAD and KLayout, with the IHP SG13G2 kit in
 | `make handoff-check` | Holds the views to the layout; `make handoff-check-bad` shows it failing |
 | `make own-checks` | The own checks on the final layout: shift simulation, four-state reset simulation, internal gate and BIST-fault checks, floorplan and scan, utilization, hold-buffer area, shift-clock spread, drop at the scan-shift peak, TopMetal2 spacing |
 | `make own-checks-bad` | Each own check on a damaged copy, where it must fail |
-| `make eco` | A repair of the routed block on its extracted parasitics, rerouted as its own flow variant (not part of `make layout`) |
+| `make eco` | A repair of the routed block on its extracted parasitics, routed incrementally as its own flow variant (not part of `make layout`, runs/routed-eco.rst) |
 | `make model` | The Murphi models of the counter bank (outside CI, about five minutes) |
 
 Documents are in `doc/`: the specification, the interface (ports,
