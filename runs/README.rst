@@ -69,6 +69,10 @@ rel5               tree       -0.75     -2.0         0.05      \-       \-    \-
 rel5               global rte -0.97     -27.0        -0.05     0        \-    \-
 rel5               rt. repair -0.15     \-           -0.02     0        \-    \-
 rel5               GDS        -0.64     -28.2        -0.076    0        \-    1.34
+rel5eco            GDS        -1.35     -24.3        +0.031    \-       \-    \-
+rel6               tree       -0.30     -1.1         0.05      \-       \-    \-
+rel6               global rte -0.09     -0.3         0.05      0        \-    \-
+rel6               rt. repair -0.02     \-           +0.048    0        0     \-
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The row ci rehearsal is ``bash .ci/run`` on a clean clone of the commit that
@@ -151,6 +155,10 @@ Records:
   time-of-day read (rel2, macroclust, rel3).
 - shift-ir-count.rst: the shift drop check counting every cell's current
   twice, and its fix.
+- routed-eco.rst: the incremental repair on the routed database and its
+  first result on rel5.
+- cross-die-registers.rst: register stages on the cross-die control paths,
+  and run rel6.
 
 Run rel4 is the layout of commit b317e9c (the BIST bus registered beside
 each macro, and the clock bands) from an empty build folder, 8 threads; its
@@ -162,3 +170,12 @@ global routes), 7 threads; its rt. repair row is that repair's own figure in
 the detailed-route session, and its GDS row sign-off's figures without the
 DRC deck and the RTL-level groups, with TNS as sign-off's sum of the missing
 endpoints' slack (runs/clock-bands.rst, runs/fresh-route.rst).
+
+Run rel5eco is ``make eco`` on rel5's routed database, routed incrementally
+(6 threads), with sign-off's figures from the slack, electrical, clocks,
+routing, antenna, placement, parasitics and corners groups only
+(runs/routed-eco.rst). Run rel6 is the layout of commit 93fc8bb (the
+cross-die register stages and a 0.3 ns setup margin in the fresh-route
+repair), 8 threads on a shared machine; its rows give the flow's own
+figures, and its rt. repair row the hook's line before detailed routing and
+the router's final marker count (runs/cross-die-registers.rst).

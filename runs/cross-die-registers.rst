@@ -1,0 +1,106 @@
+Register stages on the cross-die control paths
+==============================================
+
+Run rel5's sign-off read setup at -0.640 ns in functional mode at the slow
+corner (161 endpoints). Sorted by start and end register, the five classes
+at the top were one-cycle paths across the die, and the rest lay inside a
+lane or inside the time-of-day counter:
+
+====== === ==================================================================
+Worst  Ep  Start to end
+====== === ==================================================================
+-0.640 14  u_mbist_sequencer.state to every macro's A_MEN and B_MEN
+-0.588 6   u_config_port.request to u_config_port.out_data
+-0.569 2   a transmit bank's cfg_done to u_tx_counters.cfg_rdata
+-0.565 29  u_config_port.address to the time-of-day capture, load, read and
+           count registers
+-0.404 27  lane stage_sop to u_patch.window_state
+-0.343 1   lane_tx.ctx_read to the context macro's address
+-0.268 8   a bank's forwarding select into res_count
+-0.263 40  u_tod_counter.nanoseconds to seconds and to itself
+-0.226 14  lane field_written to u_patch.partial
+-0.184 2   a bank's res_valid to the lane's stamp queue
+-0.181 16  lane field_mark to u_patch.window_state
+====== === ==================================================================
+
+The first four classes had a decode in the source unit and a long wire in
+the same cycle. The functional macro enables were gated with the BIST
+sequencer's hold, decoded from its state and carried to all eleven macros
+(a buf_2 driving 530 fF). The configuration port chose its response word
+with a decode of the stored header. Each bank's configuration count was
+gated with its done flag, which fanned out to 32 gates at each bank of a
+quad 1.4 mm long. The time-of-day counter decoded the configuration
+port's address in the cycle in which it chose between loading and counting
+for all 86 bits.
+
+Changes
+-------
+
+Commit c9ad05a registered the four, and synthesis then gave 11,470 flops,
+over the 11,200 that sixteen chains of 700 allow. Commit 93fc8bb kept the
+fixes that cost few flops:
+
+================================= ============================== =========
+Path                              Change                         Flops
+================================= ============================== =========
+BIST hold to the macro enables    a hold register beside each    11
+                                  memory
+Header to the response word       the time-of-day select held in 2
+                                  a register, and a time-of-day
+                                  access one cycle longer
+Bank done to the counter answer   the answer selected by the     0
+                                  request index, which holds
+                                  from the request on
+Address to the time of day        decoded strobes and the read   10
+                                  address registered beside the
+                                  counter
+================================= ============================== =========
+
+The design now has 11,179 flops, 11,175 of them in the chains (16 of at
+most 699). A time-of-day request now answers at t + 4 and every
+time-of-day access acts one cycle later (doc/interface.rst, Response
+timing and Time of day). The counter response stays at t + 9. The bench
+and the reference model follow the new cycles, and the bench now also
+checks the first response word of every request kind at its exact cycle,
+which it did not before. A copy of the bench with the counter response at
+8 or 10 cycles, or the context write response at 5 or 7, failed its config
+run in each of the four cases.
+
+Commit 5b5eae3 also gives the setup repair on the fresh global routes a
+margin of 0.3 ns, since rel5's repair ended at -0.148 ns and sign-off read
+-0.640 ns.
+
+Run rel6
+--------
+
+Run rel6 is the layout of commit 93fc8bb, every stage from synthesis (8
+threads, beside other runs on the same machine).
+
+Its flow figures, each the stage's last repair line or the hook's own
+lines (slow corner, the flow's mixed-mode constraints):
+
+=============================== ================== ==================
+Figure                          rel5               rel6
+=============================== ================== ==================
+Placed setup                    -0.326 ns          -0.098 ns
+Tree, setup                     -0.753 ns          -0.301 ns
+Global route, setup             -0.966 ns, 66 ep   -0.087 ns, 14 ep
+Fresh global route              -0.612 ns          -1.074 ns
+Repaired on it                  -0.148 ns          -0.020 ns
+Hold after that repair          -0.020 ns          +0.048 ns
+Detailed route markers          0                  0
+=============================== ================== ==================
+
+The worst tree and global-route endpoints are no longer on the four
+paths above: u_clock_control.u_group_gate0's enable after the tree, and
+u_tod_counter.nanoseconds[13] (the carry class) at global routing. The
+hook's repair added 123 buffers in 84 nets for slew, fanout and
+capacitance, 176 buffers with 152 cells resized and 150 pin swaps for
+setup (237 s with the 0.3 ns margin, 72 s without it in rel5), and 71 hold
+buffers. Detailed routing took five antenna rounds (228, 35, 12, 5 and 4
+nets found) against rel5's four. The whole layout took longer than rel5's
+3 h 22 min because the routed ECO of rel5, a CI rehearsal, the bench and mutant runs and
+the DRC deck on rel5 shared the machine.
+
+Sign-off of rel6 had not finished when this record was written, so its
+setup, hold and electrical figures are not known yet.

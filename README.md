@@ -41,6 +41,14 @@ crossings, routing, antennas, LVS and the drop check, and both scan modes
 met timing. Slack, clocks and electrical stay open. The table gives rel5's figures where
 a row names it, and release 1.0's otherwise.
 
+Commit 93fc8bb registers the four single-cycle paths across the die that led
+rel5's setup misses (runs/cross-die-registers.rst). Run rel6 is its layout:
+the flow's own view after the repair on fresh global routes read setup
+-0.020 ns and hold +0.048 ns, and detailed routing ended with 0 markers.
+Its sign-off had not finished when these figures were taken, so the table
+still gives rel5's signed figures.
+
+
 ## Targets and results
 
 | Target | Required | Measured (release 1.0, run rel1, unless a run is named) | Source |
@@ -84,15 +92,20 @@ has not been run on rel5.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup at the slow corner, -0.64 ns. The worst paths cross the die in one
-  cycle: the BIST select that each collar decodes from the sequencer's
-  state, the gather of the counter banks' configuration reads into
+- Setup at the slow corner, -0.64 ns in rel5. Its worst paths crossed the
+  die in one cycle: the BIST hold decoded from the sequencer's state, the
+  gather of the counter banks' configuration reads into
   `u_tx_counters.cfg_rdata`, the configuration port's request to its output
-  data, and its address to the time-of-day counter. Each needs a register
-  stage in the RTL; the slew and capacitance misses (107 and 93 pins) lie on
-  the same nets.
+  data, and its address to the time-of-day counter. Commit 93fc8bb
+  registers them (runs/cross-die-registers.rst). The next paths lie inside
+  the lanes' FCS patch, the time-of-day carry and the banks' forwarding
+  select (-0.40 to -0.18 ns in rel5).
 - Hold: 7 endpoints by up to 0.076 ns at fast, and 24 `cl_tx_data` outputs
-  by up to 0.023 ns, which a hold ECO on the routed database can take.
+  by up to 0.023 ns in rel5. The incremental routed ECO (`make eco`,
+  runs/routed-eco.rst) closed both on rel5's database and took the slew
+  pins from 107 to 44, but its repair_design buffers, sized on Steiner
+  estimates, made the worst setup path worse (-1.354 ns), so it is not part
+  of `make layout` yet.
 - Port-register skew, 0.507 ns against 0.5 on one register.
 
 ## Using the repository
