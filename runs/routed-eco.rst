@@ -172,3 +172,9 @@ die; a repair of the changed nets' antennas on their global routes, before
 detailed routing, was not tried. Why taking out the 3,554 ordered wires gave
 so many markers (301,716 at 30% of the first pass, like rel3's 1.1 million)
 was not looked into.
+
+.. image:: rel5eco.png
+   :alt: Routed layout of run rel5eco
+
+The picture is the filled layout of rel5eco (``make eco`` on rel5, the
+picture stage of flow/picture.tcl).
