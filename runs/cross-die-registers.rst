@@ -102,5 +102,25 @@ nets found) against rel5's four. The whole layout took longer than rel5's
 3 h 22 min because the routed ECO of rel5, a CI rehearsal, the bench and mutant runs and
 the DRC deck on rel5 shared the machine.
 
-Sign-off of rel6 had not finished when this record was written, so its
-setup, hold and electrical figures are not known yet.
+The router's last antenna check still found 4 nets (5 pins) after the
+fifth round, and sign-off's antenna group fails on the same 4 nets::
+
+    FAIL  antenna      0 of 1 items passed, 170 s
+            fail nets: 4 nets break an antenna rule: net9374 on Metal2 at
+            u_rx_counters.bank[2].u_bank.u_collar.macro_address[1]$_DFF_PN0_/D
+            (ratio 274.36, at most 200.00), net9354 on Metal4 at
+            u_rx_counters.bank[2].u_bank.u_collar.macro_address[6]$_DFF_PN0_/D
+            (ratio 332.62, at most 200.00), lane[1].u_lane_rx.input_data[37]
+            on Metal2 at hold15870/A (ratio 221.41, at most 200.00) and 1 more
+
+Two of them feed the registered BIST bus of a receive collar, whose inputs
+come from the sequencer across the die. A diode round on the routed
+database (the ECO stage's antenna loop) is the fix; it has not been run.
+
+RESULTS_SLACK
+
+.. image:: rel6.png
+   :alt: Routed layout of run rel6
+
+The whole layout took 4 h 52 min (``make layout NUM_CORES=8``), the
+detailed-route step 3 h 39 min of it.
