@@ -73,6 +73,7 @@ rel5eco            GDS        -1.35     -24.3        +0.031    \-       \-    \-
 rel6               tree       -0.30     -1.1         0.05      \-       \-    \-
 rel6               global rte -0.09     -0.3         0.05      0        \-    \-
 rel6               rt. repair -0.02     \-           +0.048    0        0     \-
+rel6               GDS        -0.40     -5.6         -0.185    0        \-    \-
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The row ci rehearsal is ``bash .ci/run`` on a clean clone of the commit that
@@ -177,5 +178,6 @@ routing, antenna, placement, parasitics and corners groups only
 (runs/routed-eco.rst). Run rel6 is the layout of commit 93fc8bb (the
 cross-die register stages and a 0.3 ns setup margin in the fresh-route
 repair), 8 threads on a shared machine; its rows give the flow's own
-figures, and its rt. repair row the hook's line before detailed routing and
-the router's final marker count (runs/cross-die-registers.rst).
+figures, its rt. repair row the hook's line before detailed routing and
+the router's final marker count, and its GDS row sign-off's parasitics,
+slack, electrical, clocks and antenna groups (runs/cross-die-registers.rst).

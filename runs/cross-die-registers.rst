@@ -117,7 +117,36 @@ Two of them feed the registered BIST bus of a receive collar, whose inputs
 come from the sequencer across the die. A diode round on the routed
 database (the ECO stage's antenna loop) is the fix; it has not been run.
 
-RESULTS_SLACK
+Sign-off ran the parasitics, slack, electrical, clocks and antenna groups
+on rel6 (``signoff run --only``, 14 threads). The four classes above are
+gone from its list of misses:
+
+=============================== ======================== ========================
+Figure (func, slow unless named) rel5                    rel6
+=============================== ======================== ========================
+Setup WNS                       -0.640 ns                -0.404 ns
+Setup endpoints, total          161, 28.2 ns             51, 5.56 ns
+Hold at fast                    -0.076 ns, 7 endpoints   -0.185 ns, 97 endpoints
+Hold at slow                    pass                     -0.275 ns, 16 endpoints
+Slew / capacitance pins         107 / 93                 89 / 87
+Antenna                         pass                     4 nets
+=============================== ======================== ========================
+
+Its setup misses, by start and end register::
+
+    -0.404   1 lane[].u_lane_tx.ctx_read -> lane[].u_context_store.u_sram.u_macro/A_MEN
+    -0.304  10 u_tx_counters.bank[].u_bank.res_valid[] -> lane[].u_lane_tx.u_queue.slot_count[]
+    -0.228   4 u_config_port.request[] -> u_config_port.response[]
+    -0.215  20 lane[].u_lane_tx.stage_sop[] -> lane[].u_lane_tx.u_patch.window_state[]
+    -0.178   6 u_tod_counter.seconds[] -> u_tod_counter.seconds[]
+
+The worst is again one cycle across the die, from the egress lane's
+context read strobe to its context macro in the south corridor. The hold
+misses are led by the transmit bank 3 result register into its own macro's
+B_DIN (-0.185 ns at fast), the SRAM data inputs of class 2 of the closure
+plan; the flow's repair saw hold met at +0.048 ns on global routes. The
+sign-off groups not named above, the DRC deck, the bench and the own
+checks beyond those listed were not run on rel6 in this record.
 
 .. image:: rel6.png
    :alt: Routed layout of run rel6

@@ -8,9 +8,9 @@ receive count and time of day of incoming ones to the queue manager. It is
 one flat block in IHP SG13G2 at 115 MHz with three stamping lanes, eight
 counter-bank SRAMs and three context SRAMs.
 
-![Routed layout of run rel5](runs/rel5.png)
+![Routed layout of run rel6](runs/rel6.png)
 
-The picture is the routed, filled block of run rel5 (commit c30add1).
+The picture is the routed, filled block of run rel6 (commit 93fc8bb).
 
 ## Release 1.0
 
@@ -45,16 +45,20 @@ Commit 93fc8bb registers the four single-cycle paths across the die that led
 rel5's setup misses (runs/cross-die-registers.rst). Run rel6 is its layout:
 the flow's own view after the repair on fresh global routes read setup
 -0.020 ns and hold +0.048 ns, and detailed routing ended with 0 markers.
-Its sign-off had not finished when these figures were taken, so the table
-still gives rel5's signed figures.
+Sign-off of its parasitics, slack, electrical, clocks and antenna groups
+read setup -0.404 ns (51 endpoints, 5.56 ns in all, against rel5's 161 and
+28.2 ns), none of them on the four registered paths, hold -0.185 ns at fast
+(97 endpoints, rel5 -0.076 ns on 7), 89 slew and 87 capacitance pins at
+slow, and 4 nets over the antenna ratio. The table's rows name the run
+that gave each figure.
 
 
 ## Targets and results
 
 | Target | Required | Measured (release 1.0, run rel1, unless a run is named) | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | rel5: setup WNS -0.64 ns in func and BIST (160 endpoints, 28.2 ns in all), worst from the BIST sequencer's state to a collar's select; recovery passes. rel3: -1.61 ns (244 endpoints) (open) | signoff, slack |
-| Hold | no violation | rel5: -0.076 ns at fast and -0.044 ns at typical in func (7 endpoints, `scan_in[4]` to lane 2's scan data pin and receive bank 1's SRAM data); rel3: -0.45 ns at slow (open) | signoff, slack |
+| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | rel6: setup WNS -0.404 ns (51 endpoints, 5.56 ns in all), worst from lane 1's context read strobe to its context macro. rel5: setup WNS -0.64 ns in func and BIST (160 endpoints, 28.2 ns in all), worst from the BIST sequencer's state to a collar's select; recovery passes. rel3: -1.61 ns (244 endpoints) (open) | signoff, slack |
+| Hold | no violation | rel6: -0.185 ns at fast (97 endpoints) and -0.275 ns at slow, led by transmit bank 3's result register into its macro's B_DIN (open). rel5: -0.076 ns at fast and -0.044 ns at typical in func (7 endpoints, `scan_in[4]` to lane 2's scan data pin and receive bank 1's SRAM data); rel3: -0.45 ns at slow (open) | signoff, slack |
 | Scan modes | shift and capture closed | rel5: setup +1.04 ns, hold +0.016 ns at fast in shift and capture | signoff, slack |
 | Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | rel5: `qm_tx_ready[1]` misses its output budget by 0.027 ns, and 24 `cl_tx_data` outputs their hold budget by up to 0.023 ns (open); rel3: every output met | signoff, slack |
 | Lane latency | the same for every frame, at most 14 cycles | 12 cycles, spread 0 | signoff, bench |
@@ -69,8 +73,8 @@ still gives rel5's signed figures.
 | Hold buffers | under 8% of cell area | rel5: 2.13% (1,732 hold buffers) | `make check-hold-area` |
 | Shift clock arrivals | within 0.8 ns | rel5: 0.688 ns at slow (shift_clk3), within 0.8 ns at every corner; rel3: 0.924 ns | `make check-shift-spread` |
 | Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | rel5: skew 0.507 ns (1 of 2,868 port registers, lane 2's time_hold) (open), clock-pin slew 111 ps; rel3: 0.794 ns and 731 ps | signoff, clocks |
-| Slew, capacitance | the kit's limits | rel5: 107 pins over the slew limit and 93 over capacitance at slow (open); rel3: 215 and 149 | signoff, electrical |
-| Routing, antennas, LVS | clean | rel5: clean | signoff, routing, antenna, lvs |
+| Slew, capacitance | the kit's limits | rel6: 89 and 87 pins at slow (open). rel5: 107 pins over the slew limit and 93 over capacitance at slow (open); rel3: 215 and 149 | signoff, electrical |
+| Routing, antennas, LVS | clean | rel5: clean. rel6: 4 nets over the antenna ratio after five diode rounds (open) | signoff, routing, antenna, lvs |
 | DRC | clean, no waiver | rel4: 0 markers from the front-end, back-end and well rules, extra rules not finished; rel1: 0 markers, whole deck, no waiver; not run on rel5 | signoff, drc |
 | TopMetal2 | none in the block | rel5: 0 shapes | `make check-tm2` |
 | Gate-level bench, RTL comparison | pass | rel5: pass on the synthesized and final netlists; the RTL comparison matches every register | signoff, gatesim, rtl |
