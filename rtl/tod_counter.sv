@@ -41,8 +41,10 @@ module tod_counter #(
   logic [24:0]        fraction_sum;
   logic signed [33:0] nanoseconds_keep;
   logic signed [33:0] nanoseconds_up;
+  logic signed [33:0] nanoseconds_up2;
   logic [29:0]        nanoseconds_down;
   logic [31:0]        seconds_up;
+  logic [31:0]        seconds_up2;
   logic [31:0]        seconds_down;
   logic [29:0]        nanoseconds_next;
   logic [31:0]        seconds_next;
@@ -89,11 +91,15 @@ module tod_counter #(
   // Add the increment and any step
   assign fraction_sum = {1'b0, fraction} + {1'b0, increment[23:0]};
 
-  // Form the sum and both wrapped sums side by side and let their signs choose, so no compare follows an add
+  // Form the sum and its wrapped sums side by side and let their signs choose, so no compare follows an add.
+  // The sum lies from -10^9 + 1 to 2 x 10^9 + 254: a step of 999,999,999 on top of nanoseconds near 10^9
+  // and the largest increment needs two seconds carried, a step of -999,999,999 from 0 one borrowed.
   assign nanoseconds_keep = 34'(nanoseconds) + 34'(increment[31:24]) + step + 34'(fraction_sum[24]);
   assign nanoseconds_up = 34'(nanoseconds) + 34'(increment[31:24]) + step + 34'(fraction_sum[24]) - SECOND;
+  assign nanoseconds_up2 = 34'(nanoseconds) + 34'(increment[31:24]) + step + 34'(fraction_sum[24]) - 2 * SECOND;
   assign nanoseconds_down = 30'(34'(nanoseconds) + 34'(increment[31:24]) + step + 34'(fraction_sum[24]) + SECOND);
   assign seconds_up = seconds + 32'd1;
+  assign seconds_up2 = seconds + 32'd2;
   assign seconds_down = seconds - 32'd1;
 
   // Pick the candidate that lies within one second
@@ -101,6 +107,9 @@ module tod_counter #(
     if (nanoseconds_keep < 0) begin
       nanoseconds_next = nanoseconds_down;
       seconds_next = seconds_down;
+    end else if (nanoseconds_up2 >= 0) begin
+      nanoseconds_next = nanoseconds_up2[29:0];
+      seconds_next = seconds_up2;
     end else if (nanoseconds_up >= 0) begin
       nanoseconds_next = nanoseconds_up[29:0];
       seconds_next = seconds_up;
