@@ -1,22 +1,5 @@
 # Memory BIST mode
 
-set constraints [file dirname [info script]]
-source [file join $constraints core_clock.sdc]
-source [file join $constraints test_clock.sdc]
-
-# Select core_clk at the root mux and open every group gate
-set_case_analysis 0 [get_ports scan_mode]
-
-# Cut the root mux's test_clk arc as well. Case analysis already deselects it, but check_setup
-# still counts test_clk on every register behind the mux until the arc is disabled.
-set_disable_timing -from A1 -to X [get_cells u_clock_control.u_root_mux.u_cell]
-
-# Hold the scan flops and lane clock gates in their functional setting
-set_case_analysis 0 [get_ports scan_en]
-
-# Hold mbist_en high, as it stays for the whole BIST run
-set_case_analysis 1 [get_ports mbist_en]
-
-source [file join $constraints environment.sdc]
-source [file join $constraints core_ports.sdc]
-source [file join $constraints resets.sdc]
+# A BIST run is clocked as in functional mode, and mbist_en, which starts and ends it, is timed as data in
+# both modes, so this mode's constraints are the functional mode's
+source [file join [file dirname [info script]] func.sdc]

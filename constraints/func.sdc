@@ -14,8 +14,8 @@ set_disable_timing -from A1 -to X [get_cells u_clock_control.u_root_mux.u_cell]
 # Hold the scan flops and lane clock gates in their functional setting
 set_case_analysis 0 [get_ports scan_en]
 
-# Keep memory BIST idle
-set_case_analysis 0 [get_ports mbist_en]
+# mbist_en stays free and is timed as data on the south edge's budget (core_ports.sdc). It has no
+# synchronizer, and the memory BIST procedure counts cycles from both of its edges.
 
 source [file join $constraints environment.sdc]
 source [file join $constraints core_ports.sdc]

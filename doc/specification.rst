@@ -210,11 +210,17 @@ clocked by ``test_clk`` directly, is not scanned, and is brought out on
 ======== ======================================== ==========================
 Mode     Case analysis                            Clocks
 ======== ======================================== ==========================
-func     scan_mode 0, scan_en 0, mbist_en 0       core_clk, test_clk
+func     scan_mode 0, scan_en 0                   core_clk, test_clk
 shift    scan_mode 1, scan_en 1                   test_clk, shift_clk0 to 3
 capture  scan_mode 1, scan_en 0                   test_clk, shift_clk0 to 3
-bist     scan_mode 0, scan_en 0, mbist_en 1       core_clk, test_clk
+bist     scan_mode 0, scan_en 0                   core_clk, test_clk
 ======== ======================================== ==========================
+
+No mode holds ``mbist_en``. It has no synchronizer and the memory BIST
+procedure counts cycles from both of its edges, so the functional and BIST
+modes time it as data on the south edge's 4.35 ns budget, and the BIST mode's
+constraints are the functional mode's. The scan modes hold ``scan_en``, which
+the test procedure changes only while ``test_clk`` is stopped.
 
 A flop's scan group is the one that the layout gives it, and the RTL's
 assignment is only the starting point. The RTL puts lane *g* on group *g* for
