@@ -82,7 +82,9 @@ them in its cycle *s* + 1, or until a core reset, so register 5.0 then reads
 
 The test overwrites every word, so assert ``core_rst_n`` for at least four
 cycles of ``core_clk`` before functional use, and wait for ``cfg_in_ready``
-again. The sweep after the reset rewrites every counter and context.
+again. The sweep after the reset rewrites every counter and context. A core
+reset stops a test. If ``mbist_en`` is still high when the units leave reset,
+a new test starts then.
 
 To repeat the test without a reset, drop ``mbist_en``, wait until
 ``mbist_done`` has fallen and raise ``mbist_en`` again. The second run has

@@ -257,7 +257,10 @@ with a bad FCS. The inserted field itself is written as planned.
 The disagreement shows at the earlier of the beat that carries ``eop`` and
 the beat that should have carried it, or at the last beat itself when only
 ``empty`` differs. A frame that is not stamped leaves unchanged whatever its
-end. Frames too short to hold the CFM header are never measurement frames. Unused bytes of a last beat are passed on as they came.
+end. In a frame whose end disagrees with ``qm_tx_len``, the header is read
+and the field and patch bytes are written at the positions planned from
+``qm_tx_len``, even where these lie in unused bytes of the last beat.
+Otherwise unused bytes of a last beat are passed on as they came.
 
 Ingress stamps
 ~~~~~~~~~~~~~~
@@ -295,7 +298,8 @@ Response
 ~~~~~~~~
 
 Word 0 repeats the request header with its bits 19:16 replaced by the status.
-Word 1 carries the read data (0 for a write) and has ``cfg_out_last`` set.
+Word 1 carries the read data (0 for a write or a rejected request) and has
+``cfg_out_last`` set.
 
 ====== ====================================================================
 Status Meaning
@@ -348,9 +352,10 @@ Target Address Access Contents
 3      index   R/W    Receive counter {MEP[7:0], priority[2:0]}
 4      0       R/W    Time of day seconds. A read also captures nanoseconds
                       and fraction for addresses 1 and 2. A write sets the
-                      load value.
-4      1       R/W    Nanoseconds (captured value, load value)
-4      2       R/W    Fraction, bits 23:0 (captured value, load value)
+                      load value. Reset value 0.
+4      1       R/W    Nanoseconds (captured value, load value). Reset value 0.
+4      2       R/W    Fraction, bits 23:0 (captured value, load value).
+                      Reset value 0.
 4      3       R/W    Increment: nanoseconds in 31:24, fraction in 23:0.
                       Reset value 0x08B2_1643.
 4      4       W      Command: writing bit 0 set loads the time of day from
@@ -374,9 +379,10 @@ value to 200/23 ns.
 
 A load replaces the counter's value in the cycle in which it takes effect,
 so that cycle's increment is lost. A step is added on top of that cycle's
-increment. Seconds wrap at 2\ :sup:`32`. An increment write takes effect
-two cycles after its last word. A captured read takes the counter itself, not
-a lane's copy. Loading nanoseconds of 10\ :sup:`9` or more is not allowed.
+increment. Seconds wrap at 2\ :sup:`32`. A new increment is first added at
+the end of cycle *w + 3*, where *w* is the cycle in which the write's last
+word is accepted. A captured read takes the counter itself, not a lane's
+copy. Loading nanoseconds of 10\ :sup:`9` or more is not allowed.
 
 A lane samples a registered copy of the time of day, which lags the counter by
 one cycle. A frame whose first beat is accepted in cycle *t* is stamped with
@@ -456,12 +462,12 @@ Group *g* is clocked on every rising edge of ``test_clk`` at which
 25 MHz pulse trains 10 ns apart. Each of the 16 scan chains belongs to one
 group (chains ``4g`` to ``4g + 3`` to group *g*). Drive the scan inputs of
 group *g* at most 16 ns after that group's edge and hold them until its next
-edge, 40 ns later, which captures them. ``scan_out`` of group *g* likewise
-settles at most 16 ns after its edge. Other ports are timed the same way
-against the groups of the flops that they reach, which the layout decides, so
-hold them static during shift. Change ``scan_en`` and ``core_rst_n`` only
-while ``test_clk`` is stopped for at least 40 ns. The chain and phase
-definitions are generated from the final netlist by
+edge, 40 ns later, which captures them. Read ``scan_out`` of group *g* from
+24 ns after that group's edge until its next edge. Other ports are timed the
+same way against the groups of the flops that they reach, which the layout
+decides, so hold them static during shift. Change ``scan_en`` and
+``core_rst_n`` only while ``test_clk`` is stopped for at least 40 ns. The chain
+and phase definitions are generated from the final netlist by
 ``scripts/scan_definitions.py`` and handed over with it: each chain's ports,
 length, shift clock and flop order from ``scan_in``, the phase decode and the
 shift and capture procedure.

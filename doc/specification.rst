@@ -168,7 +168,7 @@ fraction. Every cycle it adds the increment, and nanoseconds wrap at
 2\ :sup:`-24` ns. The exact period of 200/23 ns is 8.6956522 ns, and
 0xB21643 x 2\ :sup:`-24` is the nearest 24-bit fraction to its 0.6956522,
 which leaves a rate error of 1.5 ppb. An increment of 8.695652 ns, rounded
-in decimal first, would drift by 19 ppb. Each lane
+in decimal first, would drift by 20 ppb. Each lane
 reads a registered copy, so a frame is stamped with the counter's value of
 the cycle before its first beat was accepted.
 
@@ -365,8 +365,8 @@ which ``LANES - 1`` cycles are the reserve for bank contention.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0149c52, the last commit that changed ``rtl/``.
-The layout run on it (run lanes3 in the run records) gives these figures:
+The RTL and the outline were frozen at commit 0149c52. The layout run on
+that RTL (run lanes3 in the run records) gives these figures:
 
 ================================ ==========================================
 Quantity                         At freeze
@@ -381,7 +381,7 @@ Flops                            10,669 in scan chains, 4 more on
 ================================ ==========================================
 
 A later change to the RTL needs a reason from a report, a review or a failing
-test, named in its commit.
+test, named in its commit. The current RTL is that of commit 7ac442d.
 
 Verification
 ------------
