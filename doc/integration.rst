@@ -217,7 +217,8 @@ same flops, chains and clocks without the diodes.
 Memory BIST
 -----------
 
-Memory BIST runs when ``mbist_en`` rises with ``scan_mode`` low. It tests
+Memory BIST runs when ``mbist_en`` rises with ``scan_mode`` low, or when the
+units leave reset with it high. It tests
 every macro in parallel with a March C- and raises ``mbist_done``, with
 ``mbist_fail`` high if any macro miscompared. Keep ``mbist_en`` high until you
 have read ``mbist_done``. While it is high the lane inputs stop accepting

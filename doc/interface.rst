@@ -472,7 +472,8 @@ and phase definitions are generated from the final netlist by
 length, shift clock and flop order from ``scan_in``, the phase decode and the
 shift and capture procedure.
 
-Memory BIST runs when ``mbist_en`` rises with ``scan_mode`` low. It tests
+Memory BIST runs when ``mbist_en`` rises with ``scan_mode`` low, or when the
+units leave reset with it high. It tests
 every macro in parallel with a March C- algorithm and raises ``mbist_done``
 when it has finished, a few thousand cycles later, with ``mbist_fail`` high if any
 macro miscompared. ``mbist_en`` must stay high until ``mbist_done`` is read.

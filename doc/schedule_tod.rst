@@ -32,6 +32,8 @@ Reads of addresses 1 and 2 return the last capture, which is 0 after reset.
 The counter holds the value read in a read register of its own from the end
 of *w + 3*, and the configuration port's response word takes it from there,
 so no combinational path runs from the port's address register through the
-counter and back. The adder forms the plain sum and both wrapped sums (plus and
-minus 10\ :sup:`9`) side by side, and their signs pick the result, so no
-compare follows an add.
+counter and back. The adder forms the plain sum and the sums wrapped by
+plus 10\ :sup:`9`, minus 10\ :sup:`9` and minus 2 x 10\ :sup:`9` side by
+side, and their signs pick the result, so no compare follows an add. The sum reaches
+2 x 10\ :sup:`9` + 254 ns when a step of 999,999,999 ns meets nanoseconds
+near 10\ :sup:`9`, which carries two seconds.
