@@ -67,10 +67,13 @@ macro-row-nets:
 # Repair the routed design on its extracted parasitics, then fill, stream and picture it
 # flow/eco_extract.tcl extracts as the sign-off tool does, flow/eco.tcl repairs on that extraction and takes
 # out only the wires of the nets that it changes, and flow/eco_route.tcl routes those and repairs antennas.
-# make layout stops before this stage.
+# make layout stops before this stage. A second pass on the first pass's routed result only resizes cells
+# (OAM_ECO_SIZING), on an extraction of the first pass's wires.
 ECO_RESULTS = $(FLOW_RESULTS)eco
-ECO_REPORTS = $(subst /results/,/reports/,$(ECO_RESULTS))
+ECO_SIZING_RESULTS = $(FLOW_RESULTS)eco2
+ECO_REPORTS = $(subst /results/,/reports/,$(ECO_SIZING_RESULTS))
 ECO = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco
+ECO_SIZING = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco2 OAM_ECO_SIZING=1
 FINAL_RESULTS = $(FLOW_RESULTS)
 
 .PHONY: eco
@@ -78,25 +81,31 @@ eco:
 	$(ORFS) route
 	$(MAKE) --no-print-directory $(ECO_REPORTS)/6_final.png
 
-$(ECO_RESULTS)/5_eco_in.spef: $(FLOW_RESULTS)/5_route.odb flow/eco_extract.tcl
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_route.odb $(ECO_RESULTS)/5_eco_in.odb
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_eco_in.sdc
-	cp $(addprefix $(FLOW_RESULTS)/,2_floorplan.odb scan_chains.txt power_sources.txt clock_cells.txt) $(ECO_RESULTS)/
-	$(ECO) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+# One ECO pass: $(1) the routed results it starts from, $(2) its own results, $(3) the flow command
+define eco_pass
+$(2)/5_eco_in.spef: $(1)/5_route.odb flow/eco_extract.tcl
+	mkdir -p $(2)
+	cp $(1)/5_route.odb $(2)/5_eco_in.odb
+	cp $(1)/5_route.sdc $(2)/5_eco_in.sdc
+	cp $(addprefix $(1)/,2_floorplan.odb scan_chains.txt power_sources.txt clock_cells.txt) $(2)/
+	$(3) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
-$(ECO_RESULTS)/5_eco_grt.odb: $(ECO_RESULTS)/5_eco_in.spef flow/eco.tcl flow/global_route.tcl flow/layer_rc.tcl
-	$(ECO) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(2)/5_eco_grt.odb: $(2)/5_eco_in.spef flow/eco.tcl flow/global_route.tcl flow/layer_rc.tcl
+	$(3) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_eco_grt.odb flow/eco_route.tcl
-	$(ECO) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+$(2)/5_route.odb: $(2)/5_eco_grt.odb flow/eco_route.tcl
+	$(3) run RUN_SCRIPT=flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+endef
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
-	$(ECO) do-finish
-	$(ECO) do-gds
+$(eval $(call eco_pass,$(FLOW_RESULTS),$(ECO_RESULTS),$(ECO)))
+$(eval $(call eco_pass,$(ECO_RESULTS),$(ECO_SIZING_RESULTS),$(ECO_SIZING)))
 
-$(ECO_REPORTS)/6_final.png: $(ECO_RESULTS)/6_final.odb flow/picture.tcl
-	$(ECO) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_final_picture OR_ARGS=-gui PICTURE_STAGE=6_final
+$(ECO_SIZING_RESULTS)/6_final.odb: $(ECO_SIZING_RESULTS)/5_route.odb
+	$(ECO_SIZING) do-finish
+	$(ECO_SIZING) do-gds
+
+$(ECO_REPORTS)/6_final.png: $(ECO_SIZING_RESULTS)/6_final.odb flow/picture.tcl
+	$(ECO_SIZING) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_final_picture OR_ARGS=-gui PICTURE_STAGE=6_final
 
 # Run through global placement and check constraints, macros, supplies and clock cells
 flow-ci:

@@ -129,7 +129,7 @@ Verilator, Icarus Verilog, OpenROAD and KLayout, with the IHP SG13G2 kit in
 | `make handoff-check` | Holds the views to the layout; `make handoff-check-bad` shows it failing |
 | `make own-checks` | The own checks on the final layout: shift simulation, four-state reset simulation, internal gate and BIST-fault checks, floorplan and scan, utilization, hold-buffer area, shift-clock spread, drop at the scan-shift peak, TopMetal2 spacing |
 | `make own-checks-bad` | Each own check on a damaged copy, where it must fail |
-| `make eco` | A repair of the routed block on its extracted parasitics, routed incrementally as its own flow variant (not part of `make layout`, runs/routed-eco.rst) |
+| `make eco` | A repair of the routed block on its extracted parasitics, routed incrementally as its own flow variant, then a second pass that only resizes, on an extraction of the first pass's wires (variant lanes3eco2; not part of `make layout`, runs/routed-eco.rst) |
 | `make model` | The Murphi models of the counter bank (outside CI, about five minutes) |
 
 Documents are in `doc/`: the specification, the interface (ports,
