@@ -50,8 +50,15 @@ config           Context, counter and time-of-day registers, default
                  increment, load and step, malformed packets. Steps of almost
                  a second both ways, an increment change under delay
                  measurement frames, each captured read against the counter
-                 of *w + 3*, and walking ones, walking zeros and random words
-                 through a counter of every bank.
+                 of *w + 3*. Steps of +999,999,999 ns with the counter at
+                 999,999,992 to 999,999,999 ns in *w + 3*, so that the sum
+                 reaches 2 x 10\ :sup:`9` or falls just short, one of them
+                 across the seconds wrap: a delay measurement frame accepted
+                 in *w + 5* on every lane in both directions must carry the
+                 counter of *w + 4* in its egress field or ingress stamp,
+                 with the whole sum carried into seconds. Walking ones,
+                 walking zeros and random words through a counter of every
+                 bank.
 mbist            The procedure of the memory BIST user guide, twice without a
                  reset: lanes refusing beats from the second cycle, status
                  read while the test runs, ``mbist_done`` exactly 5,127
@@ -222,6 +229,12 @@ RTL runs start from zero, so this is listed rather than fixed.
 The bench and the reference model add a new time-of-day increment first at
 the end of *w + 3*, as the time-of-day schedule gives it. Before time zero is
 known the bench treats the time as unknown from *w + 4* until the next load.
+
+No configuration read returns the counter of *w + 4* after a step, since the
+next request's capture comes at *w + 9* at the earliest. The step cases of
+the config run therefore take it from the frames accepted in *w + 5*, and
+hold the step's data word back until the planned cycle *w*, so that the
+counter reaches the chosen time in *w + 3*.
 
 Four-state reset simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

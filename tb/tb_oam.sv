@@ -223,6 +223,8 @@ package tb_oam_pkg;
     bit count_known;
     bit [31:0] count_expected;
     int accepted_cycle;
+    bit stamp_seen;
+    bit [63:0] stamp;
 
     function new(bytes_t data, int mep, int prio, string note);
       bytes = data;
@@ -233,6 +235,8 @@ package tb_oam_pkg;
       count_known = 1'b0;
       count_expected = '0;
       accepted_cycle = -1;
+      stamp_seen = 1'b0;
+      stamp = '0;
       gaps.delete();
       repeat (beats()) gaps.push_back(0);
     endfunction
@@ -1626,6 +1630,10 @@ module tb_oam;
             fail($sformatf("%s: time stamp %0d s %0d ns, expected %0d s %0d ns (time of cycle %0d)",
                            frame.describe(), observed[63:32], observed[31:0], value[63:32], value[31:0],
                            frame.sop_cycle - 1));
+        if (frame.source != null) begin
+          frame.source.stamp_seen = 1'b1;
+          frame.source.stamp = observed;
+        end
       end else begin
         bit [31:0] seconds;
         bit [31:0] nanoseconds;
@@ -1712,6 +1720,10 @@ module tb_oam;
       if (expected != stamp[63:0])
         fail($sformatf("%s: stamp time %0d s %0d ns, expected %0d s %0d ns (time of cycle %0d)", frame.describe(),
                        stamp[63:32], stamp[31:0], expected[63:32], expected[31:0], frame.sop_cycle - 1));
+    if (frame.source != null) begin
+      frame.source.stamp_seen = 1'b1;
+      frame.source.stamp = stamp[63:0];
+    end
     stamps_checked++;
   endfunction
 
@@ -2083,6 +2095,23 @@ module tb_oam;
       cfg_lasts.push_back(i == request.words.size() - 1);
       cfg_word_owner.push_back(request);
     end
+  endtask
+
+  // Send a write's header at once and hold its data word back, so that it is accepted in cycle at
+  task automatic cfg_send_data_at(CfgRequest request, int at);
+    cfg_words.push_back(request.words[0]);
+    cfg_lasts.push_back(1'b0);
+    cfg_word_owner.push_back(request);
+    while (cycle < at - 1)
+      tick();
+    if (cycle != at - 1 || request.first_cycle < 0)
+      fail($sformatf("bench: %s: header not accepted by cycle %0d", request.name, at - 1));
+    cfg_words.push_back(request.words[1]);
+    cfg_lasts.push_back(1'b1);
+    cfg_word_owner.push_back(request);
+    tick();
+    if (request.last_cycle != at)
+      fail($sformatf("bench: %s: data word not accepted in cycle %0d", request.name, at));
   endtask
 
   task automatic cfg_wait(CfgRequest request);
@@ -3078,6 +3107,99 @@ module tb_oam;
         end
   endtask
 
+  // Step of +999,999,999 ns with the counter at the given time in w + 3. A delay measurement frame on every
+  // lane in both directions is accepted in w + 5 and carries the counter of w + 4.
+  task automatic step_across_second(bit [31:0] seconds, bit [31:0] nanoseconds, bit [23:0] fraction,
+                                    int carries);
+    int lead;
+    int step_cycle;
+    longint unsigned start;
+    longint unsigned sum;
+    bit [31:0] expected_seconds;
+    bit [31:0] expected_nanoseconds;
+    bit [31:0] model_seconds;
+    bit [31:0] model_nanoseconds;
+    bit [23:0] model_fraction;
+    int status;
+    CfgRequest load;
+    CfgRequest step;
+    Frame frames[2][LANES];
+    string what;
+    what = $sformatf("step from %0d s %0d ns fraction 0x%06x", seconds, nanoseconds, fraction);
+    note($sformatf("%s in w + 3", what));
+
+    // Exact sum of w + 4, carried by whole seconds
+    sum = (longint'(nanoseconds) << 24) + longint'(fraction) + longint'(DEFAULT_INCREMENT) +
+          (64'd999_999_999 << 24);
+    if (sum / SECOND_UNITS != 64'(carries))
+      fail($sformatf("bench: %s carries %0d seconds, planned %0d", what, sum / SECOND_UNITS, carries));
+    expected_seconds = seconds + 32'(sum / SECOND_UNITS);
+    expected_nanoseconds = 32'((sum % SECOND_UNITS) >> 24);
+
+    // Load so that the counter holds the chosen time in w + 3, with w lead cycles after the load's last word
+    lead = 24;
+    start = (longint'(nanoseconds) << 24) + longint'(fraction) - 64'(lead) * longint'(DEFAULT_INCREMENT);
+    cfg_do(tod_write(0, seconds));
+    cfg_do(tod_write(1, 32'(start >> 24)));
+    cfg_do(tod_write(2, 32'(start[23:0])));
+    load = tod_write(4, 32'h1);
+    cfg_send(load);
+    while (load.last_cycle < 0)
+      tick();
+
+    step = tod_write(5, 32'd999_999_999);
+    cfg_send_data_at(step, load.last_cycle + lead);
+    step_cycle = step.last_cycle;
+    status = tod_at(step_cycle + 3, model_seconds, model_nanoseconds, model_fraction);
+    if (status != 0 || {model_seconds, model_nanoseconds, model_fraction} != {seconds, nanoseconds, fraction})
+      fail($sformatf("bench: %s: the model holds %0d s %0d ns fraction 0x%06x in w + 3", what, model_seconds,
+                     model_nanoseconds, model_fraction));
+    status = tod_at(step_cycle + TOD_STEP_DELAY, model_seconds, model_nanoseconds, model_fraction);
+    if (status != 0 || {model_seconds, model_nanoseconds} != {expected_seconds, expected_nanoseconds})
+      fail($sformatf("bench: %s: the model holds %0d s %0d ns in w + 4, the exact sum %0d s %0d ns", what,
+                     model_seconds, model_nanoseconds, expected_seconds, expected_nanoseconds));
+    note($sformatf("%s: last word in cycle %0d, expecting %0d s %0d ns in cycle %0d", what, step_cycle,
+                   expected_seconds, expected_nanoseconds, step_cycle + TOD_STEP_DELAY));
+
+    // Frames accepted in w + 5
+    while (cycle < step_cycle + TOD_STEP_DELAY)
+      tick();
+    for (int d = 0; d < 2; d++)
+      for (int l = 0; l < LANES; l++) begin
+        LaneState state;
+        Frame frame;
+        int none[$];
+        int opcode;
+        state = lanes[d][l];
+        if (state.queue.size() > 0 || state.current != null)
+          fail($sformatf("bench: %s busy before the frames of w + 5", lane_name(d, l)));
+        opcode = d == INGRESS && l % 2 == 1 ? OPCODE_DMR : OPCODE_DMM;
+        frame = cfm_frame(opcode, l + 1, none, 64, 1'b0, l + 1, 0);
+        frame.note = $sformatf("%s, w + 5 of the step in cycle %0d", frame.note, step_cycle);
+        frames[d][l] = frame;
+        send(d, l, frame);
+      end
+    check_capture($sformatf("capture after the %s", what));
+    drain();
+
+    // Counter of w + 4 as the frames of w + 5 carry it
+    foreach (frames[d, l]) begin
+      Frame frame;
+      frame = frames[d][l];
+      if (frame.accepted_cycle != step_cycle + TOD_STEP_DELAY + 1)
+        fail($sformatf("bench: %s frame of the %s accepted in cycle %0d, planned %0d", lane_name(d, l), what,
+                       frame.accepted_cycle, step_cycle + TOD_STEP_DELAY + 1));
+      if (!frame.stamp_seen)
+        fail($sformatf("%s: no time stamp on the %s frame accepted in w + 5", what, lane_name(d, l)));
+      if (frame.stamp != {expected_seconds, expected_nanoseconds})
+        fail($sformatf("%s: %s frame accepted in w + 5 stamped %0d s %0d ns, expected %0d s %0d ns", what,
+                       lane_name(d, l), frame.stamp[63:32], frame.stamp[31:0], expected_seconds,
+                       expected_nanoseconds));
+    end
+    note($sformatf("%s: %0d egress fields and %0d ingress stamps of cycle %0d read %0d s %0d ns", what, LANES,
+                   LANES, step_cycle + TOD_STEP_DELAY + 1, expected_seconds, expected_nanoseconds));
+  endtask
+
   task automatic run_config();
     CfgRequest request;
     bit [31:0] word;
@@ -3202,8 +3324,16 @@ module tb_oam;
     drain();
     check_capture("capture after a step of -999999999 ns near the bottom");
 
+    // Timed steps need every word presented at once
     cfg_gap_percent = 0;
     cfg_ready_percent = 100;
+    note("config: steps of +999999999 ns across a second, the sum from 2 x 10^9 up and just below it");
+    read_expect("increment read before the steps", 4, 0, 3, DEFAULT_INCREMENT);
+    step_across_second(32'd3_519_638_029, 32'd999_999_998, 24'h80_0000, 2);
+    step_across_second(32'hFFFF_FFFF, 32'd999_999_993, 24'h00_0000, 2);
+    step_across_second(32'd1000, 32'd999_999_999, 24'hFF_FFFF, 2);
+    step_across_second(32'd1000, 32'd999_999_992, 24'h4D_E9BC, 1);
+
     note("config: walking ones, walking zeros and random words through a counter of every bank, both directions");
     for (int d = 0; d < 2; d++)
       for (int bank = 0; bank < 4; bank++) begin
