@@ -74,6 +74,10 @@ rel6               tree       -0.30     -1.1         0.05      \-       \-    \-
 rel6               global rte -0.09     -0.3         0.05      0        \-    \-
 rel6               rt. repair -0.02     \-           +0.048    0        0     \-
 rel6               GDS        -0.40     -5.6         -0.185    0        \-    \-
+rel7               tree       -0.19     -0.5         0.05      \-       \-    \-
+rel7               global rte 0.00      0.0          0.05      0        \-    \-
+rel7               rt. repair -0.24     \-           +0.050    0        0     \-
+rel7               GDS        -0.39     -2.7         -0.053    0        \-    1.36
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The row ci rehearsal is ``bash .ci/run`` on a clean clone of the commit that
@@ -181,3 +185,10 @@ repair), 8 threads on a shared machine; its rows give the flow's own
 figures, its rt. repair row the hook's line before detailed routing and
 the router's final marker count, and its GDS row sign-off's parasitics,
 slack, electrical, clocks and antenna groups (runs/cross-die-registers.rst).
+
+Run rel7 is the layout of commit b6a7ab4 (the time-of-day adder's
+two-second carry and 0.30 ns of hold uncertainty on the memory clock pins
+in the flow), 8 threads; its rows read as rel6's, its GDS row gives
+sign-off's worst hold including the output ports and its area sign-off's
+cell area, from every group but the DRC deck, the record, coverage and
+mutants (runs/time-of-day-carry.rst).

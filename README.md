@@ -8,9 +8,9 @@ receive count and time of day of incoming ones to the queue manager. It is
 one flat block in IHP SG13G2 at 115 MHz with three stamping lanes, eight
 counter-bank SRAMs and three context SRAMs.
 
-![Routed layout of run rel6](runs/rel6.png)
+![Routed layout of run rel7](runs/rel7.png)
 
-The picture is the routed, filled block of run rel6 (commit 93fc8bb).
+The picture is the routed, filled block of run rel7 (commit b6a7ab4).
 
 ## Release 1.0
 
@@ -29,88 +29,73 @@ runs/closure.rst gives each miss, its cause and what changed since.
 
 ## Latest layout
 
-Run rel5 is the layout of commit c30add1, every stage from synthesis on (7
-threads): the BIST bus registered beside each macro, clock buffers kept on
-their own side of the macro rows, a buffer beside each clock gate that
-drives a far branch, and a repair on fresh global routes ahead of detailed
-routing. Sign-off ran every check but the DRC deck and the RTL-level groups
-(`signoff run --only`, not the record), since the RTL is that of run rel4,
-whose full sign-off passed the bench, coverage and mutants. 21 checks
-passed, among them equivalence, the RTL comparison, the gate-level bench,
-crossings, routing, antennas, LVS and the drop check, and both scan modes
-met timing. Slack, clocks and electrical stay open. The table gives rel5's figures where
-a row names it, and release 1.0's otherwise.
-
-Commit 93fc8bb registers the four single-cycle paths across the die that led
-rel5's setup misses (runs/cross-die-registers.rst). Run rel6 is its layout:
-the flow's own view after the repair on fresh global routes read setup
--0.020 ns and hold +0.048 ns, and detailed routing ended with 0 markers.
-Sign-off of its parasitics, slack, electrical, clocks and antenna groups
-read setup -0.404 ns (51 endpoints, 5.56 ns in all, against rel5's 161 and
-28.2 ns), none of them on the four registered paths, hold -0.185 ns at fast
-(97 endpoints, rel5 -0.076 ns on 7), 89 slew and 87 capacitance pins at
-slow, and 4 nets over the antenna ratio. The table's rows name the run
-that gave each figure.
-
+Run rel7 is the layout of commit b6a7ab4, every stage from synthesis on (8
+threads, 2 h 23 min): the time-of-day adder carries two seconds where a
+step makes the sum reach 2 x 10^9 ns, and the flow holds the memory inputs
+to 0.30 ns of hold uncertainty (runs/time-of-day-carry.rst). Sign-off ran
+every group but the DRC deck, the record, coverage and mutants (`signoff
+run --only`, at commit a66bc64, whose design files are rel7's); coverage
+and mutants passed in the CI rehearsal of a66bc64. 22 checks passed, among
+them the bench, the gate-level bench, equivalence, the RTL comparison,
+crossings, routing, antennas, LVS, the functional drop, constraints and
+exceptions, and both scan modes met timing. The functional and BIST modes
+now time `mbist_en` at its 4.35 ns budget (setup +0.397 ns, hold
++0.408 ns), and the hand-off timing models carry its setup and hold arcs.
+Slack, clocks and electrical stay open. The table's rows name the run that
+gave each figure.
 
 ## Targets and results
 
-| Target | Required | Measured (release 1.0, run rel1, unless a run is named) | Source |
+| Target | Required | Measured (run rel7 unless another run is named) | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | rel6: setup WNS -0.404 ns (51 endpoints, 5.56 ns in all), worst from lane 1's context read strobe to its context macro. rel5: setup WNS -0.64 ns in func and BIST (160 endpoints, 28.2 ns in all), worst from the BIST sequencer's state to a collar's select; recovery passes. rel3: -1.61 ns (244 endpoints) (open) | signoff, slack |
-| Hold | no violation | rel6: -0.185 ns at fast (97 endpoints) and -0.275 ns at slow, led by transmit bank 3's result register into its macro's B_DIN (open). rel5: -0.076 ns at fast and -0.044 ns at typical in func (7 endpoints, `scan_in[4]` to lane 2's scan data pin and receive bank 1's SRAM data); rel3: -0.45 ns at slow (open) | signoff, slack |
-| Scan modes | shift and capture closed | rel5: setup +1.04 ns, hold +0.016 ns at fast in shift and capture | signoff, slack |
-| Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | rel5: `qm_tx_ready[1]` misses its output budget by 0.027 ns, and 24 `cl_tx_data` outputs their hold budget by up to 0.023 ns (open); rel3: every output met | signoff, slack |
+| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | setup WNS -0.390 ns in func and BIST (19 endpoints, 2.65 ns in all), worst from lane 0's context read strobe to its context macro, then the time-of-day adder (-0.274 ns) and the FCS patch (-0.271 ns); recovery passes (open). rel6: -0.404 ns (51 endpoints); rel5: -0.64 ns (160) | signoff, slack |
+| Hold | no violation | -0.018 ns at fast on 3 endpoints in lane 1's stage data (open). rel6: -0.185 ns at fast (97 endpoints), led by the memories' data inputs | signoff, slack |
+| Scan modes | shift and capture closed | setup and hold pass in shift and capture | signoff, slack |
+| Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | lane 2's `cl_tx_data` outputs miss their hold budget by up to 0.053 ns at fast (18 ports, open); `mbist_en` setup +0.397 ns, hold +0.408 ns | signoff, slack |
 | Lane latency | the same for every frame, at most 14 cycles | 12 cycles, spread 0 | signoff, bench |
 | Lane throughput | one beat a cycle | 1.000 beats a cycle | signoff, bench (workload run) |
-| Flops | at most 11,200 (16 chains of 700) | rel5: 11,156, of which 11,152 in 16 chains of 697 and 4 on `test_clk` | `make shift-sim` |
-| Shift simulation | every chain shifts | rel5: 16 chains of 697 flops shift, 22,304 bits compared, and a test reset stops all of them | `make shift-sim` |
-| Instances | about 30,000 | rel5: 47,407 cells after synthesis (36,528 logic cells) and 57,646 placed standard cells besides fill, with 11 macros, at three lanes, the fewest that the requirements accept. The planned size is therefore corrected to about 58,000 instances, since the per-lane FCS advance and the 128-bit delay lines are larger than the plan estimated (doc/specification.rst, Lane count); the size check passed | signoff, size |
-| Utilization at RTL freeze | 52% over the L | rel5: 52.6% at the floorplan | `make check-utilization` |
-| Die | the outline frozen with the RTL, at most 5,356,000 um2 | rel5: 2,927.52 by 1,829.52 um, 5,355,956 um2, read by sign-off (the goals group was not part of rel5's run) | signoff |
-| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | rel5: 1.12% (13.5 mV) at 166 mW | signoff, ir (estimate: typical-only SRAM power) |
-| Static IR drop, shift | 24 mV a rail at 1.25 times the shift peak | rel5: 11.1 mV on VDD and 11.0 mV on VSS at 1.25 times 95.4 mW | `make check-ir-shift` (estimate) |
-| Hold buffers | under 8% of cell area | rel5: 2.13% (1,732 hold buffers) | `make check-hold-area` |
-| Shift clock arrivals | within 0.8 ns | rel5: 0.688 ns at slow (shift_clk3), within 0.8 ns at every corner; rel3: 0.924 ns | `make check-shift-spread` |
-| Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | rel5: skew 0.507 ns (1 of 2,868 port registers, lane 2's time_hold) (open), clock-pin slew 111 ps; rel3: 0.794 ns and 731 ps | signoff, clocks |
-| Slew, capacitance | the kit's limits | rel6: 89 and 87 pins at slow (open). rel5: 107 pins over the slew limit and 93 over capacitance at slow (open); rel3: 215 and 149 | signoff, electrical |
-| Routing, antennas, LVS | clean | rel5: clean. rel6: 4 nets over the antenna ratio after five diode rounds (open) | signoff, routing, antenna, lvs |
-| DRC | clean, no waiver | rel4: 0 markers from the front-end, back-end and well rules, extra rules not finished; rel1: 0 markers, whole deck, no waiver; not run on rel5 | signoff, drc |
-| TopMetal2 | none in the block | rel5: 0 shapes | `make check-tm2` |
-| Gate-level bench, RTL comparison | pass | rel5: pass on the synthesized and final netlists; the RTL comparison matches every register | signoff, gatesim, rtl |
-| Mutants | 26 of 30 and 14 of 20 | RTL of rel6 (CI rehearsal of 3601713 and `signoff run --only lock,design,bench,coverage,mutants`): 28 of 30 and 16 of 20, survivors 6 and 22, and 90, 97, 98 and 100 in the control draw | signoff, mutants |
-| Coverage | 90% of lines and branches | rel4: passed | signoff, coverage |
+| Flops | at most 11,200 (16 chains of 700) | 11,179, of which 11,175 in 16 chains of at most 699 and 4 on `test_clk` | `make shift-sim` |
+| Shift simulation | every chain shifts | 16 chains shift, 22,377 bits compared, and a test reset stops all of them | `make shift-sim` |
+| Instances | about 30,000 | 47,444 cells after synthesis, at three lanes, the fewest that the requirements accept. The planned size is corrected to about 58,000 instances, since the per-lane FCS advance and the 128-bit delay lines are larger than the plan estimated (doc/specification.rst, Lane count); the size check passed | signoff, size |
+| Utilization at RTL freeze | 52% over the L | 52.7% at the floorplan | `make check-utilization` |
+| Die | the outline frozen with the RTL, at most 5,356,000 um2 | 2,927.52 by 1,829.52 um, 5,355,956 um2; the goals group passed | signoff, goals |
+| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | 1.14% (13.7 mV) on VDD at 166.7 mW | signoff, ir (estimate: typical-only SRAM power) |
+| Static IR drop, shift | 24 mV a rail at 1.25 times the shift peak | 10.6 mV on VDD and 10.1 mV on VSS at 1.25 times 95.7 mW | `make check-ir-shift` (estimate) |
+| Hold buffers | under 8% of cell area | 3.44% (2,854 hold buffers) | `make check-hold-area` |
+| Shift clock arrivals | within 0.8 ns | 0.676 ns at slow (shift_clk1), within 0.8 ns at every corner | `make check-shift-spread` |
+| Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | port-register skew 0.565 ns at slow (256 of 2,882 port registers, lane 0's `out_data` late), clock-pin slew 255 ps at typical on one pin (lane 0's stamp queue) (open). rel5: 0.507 ns and 111 ps | signoff, clocks |
+| Slew, capacitance | the kit's limits | 99 and 106 pins at slow (open). rel6: 89 and 87 | signoff, electrical |
+| Routing, antennas, LVS | clean | clean. rel6: 4 nets over the antenna ratio | signoff, routing, antenna, lvs |
+| DRC | clean, no waiver | rel4 and rel5: 0 markers from the front-end, back-end and well rules, extra rules not finished; rel1: 0 markers, whole deck, no waiver; not run on rel7 | signoff, drc |
+| TopMetal2 | none in the block | 0 shapes | `make check-tm2` |
+| Gate-level bench, RTL comparison | pass | pass on the synthesized and final netlists; the RTL comparison matches every register | signoff, gatesim, rtl |
+| Mutants | 26 of 30 and 14 of 20 | RTL of rel7 (CI rehearsal of a66bc64): 28 of 30 and 16 of 20, survivors 6 and 22, and 90, 97, 98 and 100 in the control draw | signoff, mutants |
+| Coverage | 90% of lines and branches | RTL of rel7 (CI rehearsal of a66bc64): passed | signoff, coverage |
 
 ## Status
 
-Closed in rel5 (sign-off without the DRC deck and the RTL-level groups):
-equivalence, the RTL comparison, the gate-level bench, crossings,
-structure, size, placement, macros, the power grid, routing, antennas, LVS,
-parasitics, corners, constraints, exceptions, power, the functional drop,
-both scan modes, clock-pin slew, and every own check, the shift-clock spread
-among them. The bench, coverage and mutants passed on the same RTL in run
-rel4's full sign-off. The DRC deck's front-end, back-end and well rules
-found 0 markers on rel4's GDS, whose floorplan and grid rel5 shares; its
-extra rules had not finished when these figures were taken, and the deck
-has not been run on rel5.
+The block is **not signed off**. Closed in rel7 (sign-off without the DRC
+deck, the record, coverage and mutants): the bench, the gate-level bench,
+equivalence, the RTL comparison, crossings, structure, size, placement,
+macros, the power grid, routing, antennas, LVS, parasitics, corners,
+constraints, exceptions, power, the functional drop, the die-area goal,
+both scan modes, and every own check. Coverage and mutants passed in the
+CI rehearsal of the same design files. The DRC deck's front-end, back-end
+and well rules found 0 markers on rel5's GDS, whose floorplan and grid
+rel7 shares; its extra rules had not finished after more than five hours,
+and the deck has not been run on rel7.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup at the slow corner, -0.64 ns in rel5. Its worst paths crossed the
-  die in one cycle: the BIST hold decoded from the sequencer's state, the
-  gather of the counter banks' configuration reads into
-  `u_tx_counters.cfg_rdata`, the configuration port's request to its output
-  data, and its address to the time-of-day counter. Commit 93fc8bb
-  registers them (runs/cross-die-registers.rst). The next paths lie inside
-  the lanes' FCS patch, the time-of-day carry and the banks' forwarding
-  select (-0.40 to -0.18 ns in rel5).
-- Hold: 7 endpoints by up to 0.076 ns at fast, and 24 `cl_tx_data` outputs
-  by up to 0.023 ns in rel5. The incremental routed ECO (`make eco`,
-  runs/routed-eco.rst) closed both on rel5's database and took the slew
-  pins from 107 to 44, but its repair_design buffers, sized on Steiner
-  estimates, made the worst setup path worse (-1.354 ns), so it is not part
-  of `make layout` yet.
-- Port-register skew, 0.507 ns against 0.5 on one register.
+- Setup at the slow corner, -0.390 ns in rel7 on 19 endpoints: lane 0's
+  context read strobe to its macro's enables, the time-of-day adder with
+  its fourth candidate, the FCS patch's partial sum, and a bank's result
+  valid to the lanes' stamp queue.
+- Hold: 3 endpoints by up to 0.018 ns at fast, and 18 `cl_tx_data` outputs
+  of lane 2 by up to 0.053 ns.
+- Port-register skew, 0.565 ns against 0.5 (256 port registers), and one
+  clock pin at 255 ps of slew at typical.
+- Slew and capacitance, 99 and 106 pins at slow.
 
 ## Using the repository
 
