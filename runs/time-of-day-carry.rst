@@ -97,7 +97,12 @@ the output misses are lane 2's ``cl_tx_data`` (-0.053 ns at fast).
 ``mbist_en`` is now timed in both modes: its worst setup path ends at
 ``u_mbist_sequencer.bist_address[0]`` with +0.397 ns at slow, and its hold
 path at ``u_config_port.lane_enable`` with +0.408 ns at fast. The scan
-modes pass setup and hold.
+modes pass setup and hold. ``make handoff`` and ``make handoff-check`` on
+rel7 passed (the abstract, the three corners' models and the four modes'
+constraints), and each corner's model carries ``setup_rising`` and
+``hold_rising`` arcs from ``mbist_en`` to ``core_clk`` (slow: setup -1.49
+and -1.67 ns, hold 3.13 and 3.08 ns for the two edges, against the clock
+port, before its insertion delay of about 4 ns).
 
 The own checks (``make -k own-checks NUM_CORES=2``) all passed: 16 chains
 of at most 699 flops shift (11,175 flops, 22,377 bits), no control output
