@@ -101,7 +101,7 @@ modes pass setup and hold. ``make handoff`` and ``make handoff-check`` on
 rel7 passed (the abstract, the three corners' models and the four modes'
 constraints), and each corner's model carries ``setup_rising`` and
 ``hold_rising`` arcs from ``mbist_en`` to ``core_clk`` (slow: setup -1.49
-and -1.67 ns, hold 3.13 and 3.08 ns for the two edges, against the clock
+and -1.67 ns, hold 3.13 and 3.08 ns for rising and falling data, against the clock
 port, before its insertion delay of about 4 ns).
 
 The own checks (``make -k own-checks NUM_CORES=2``) all passed: 16 chains
