@@ -67,13 +67,16 @@ macro-row-nets:
 # Repair the routed design on its extracted parasitics, then fill, stream and picture it
 # flow/eco_extract.tcl extracts as the sign-off tool does, flow/eco.tcl repairs on that extraction and takes
 # out only the wires of the nets that it changes, and flow/eco_route.tcl routes those and repairs antennas.
-# make layout stops before this stage. A second pass on the first pass's routed result only resizes cells
-# (OAM_ECO_SIZING), on an extraction of the first pass's wires.
+# make layout stops before this stage. Two more passes, each on the routed result of the pass before, only
+# resize cells (OAM_ECO_SIZING), on an extraction of that result's wires. The resizer prices a resized
+# cell's nets on estimates, so each pass reads some of its own work short: on rel7 the second pass ended
+# at -0.012 ns and sign-off read -0.151 ns on the same database.
 ECO_RESULTS = $(FLOW_RESULTS)eco
-ECO_SIZING_RESULTS = $(FLOW_RESULTS)eco2
+ECO_SIZING_FIRST = $(FLOW_RESULTS)eco2
+ECO_SIZING_RESULTS = $(FLOW_RESULTS)eco3
 ECO_REPORTS = $(subst /results/,/reports/,$(ECO_SIZING_RESULTS))
 ECO = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco
-ECO_SIZING = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco2 OAM_ECO_SIZING=1
+ECO_SIZING = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco3 OAM_ECO_SIZING=1
 FINAL_RESULTS = $(FLOW_RESULTS)
 
 .PHONY: eco
@@ -98,7 +101,8 @@ $(2)/5_route.odb: $(2)/5_eco_grt.odb flow/eco_route.tcl
 endef
 
 $(eval $(call eco_pass,$(FLOW_RESULTS),$(ECO_RESULTS),$(ECO)))
-$(eval $(call eco_pass,$(ECO_RESULTS),$(ECO_SIZING_RESULTS),$(ECO_SIZING)))
+$(eval $(call eco_pass,$(ECO_RESULTS),$(ECO_SIZING_FIRST),$(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco2 OAM_ECO_SIZING=1))
+$(eval $(call eco_pass,$(ECO_SIZING_FIRST),$(ECO_SIZING_RESULTS),$(ECO_SIZING)))
 
 $(ECO_SIZING_RESULTS)/6_final.odb: $(ECO_SIZING_RESULTS)/5_route.odb
 	$(ECO_SIZING) do-finish

@@ -7,7 +7,7 @@ design = "design.json"
 patience = 3
 
 # The flow's variant and stage to judge: the layout flow's final database, the routed repair's
-# (-D variant=lanes3eco2, after both passes), or the placed one (-D stage=3_place) for the logic checks while the layout runs
+# (-D variant=lanes3eco3, after the three passes of make eco), or the placed one (-D stage=3_place) for the logic checks while the layout runs
 [vars]
 variant = "lanes3"
 stage = "6_final"
