@@ -77,7 +77,8 @@ ECO_SIZING_RESULTS = $(FLOW_RESULTS)eco3
 ECO_REPORTS = $(subst /results/,/reports/,$(ECO_SIZING_RESULTS))
 ECO = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco
 ECO_SIZING = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco3 OAM_ECO_SIZING=1
-FINAL_RESULTS = $(FLOW_RESULTS)
+# Sign-off, the own checks and the hand-off read the last ECO pass's database
+FINAL_RESULTS = $(ECO_SIZING_RESULTS)
 
 .PHONY: eco
 eco:
@@ -204,13 +205,13 @@ own-checks-bad: shift-sim-bad scan-definitions-bad internal-bad check-floorplan-
 
 # Shift a pattern through every chain of the final netlist
 shift-sim:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory $(HANDOFF)/scan_definitions.txt
 	bash scripts/shift_sim.sh $(FINAL_RESULTS)/6_final.v $(HANDOFF)/scan_definitions.txt
 
 # Show the simulation failing: a wrong chain length, two links swapped, and group 0 clocked in the test reset
 shift-sim-bad:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory $(HANDOFF)/scan_definitions.txt
 	bash scripts/shift_sim.sh --bad $(FINAL_RESULTS)/6_final.v $(HANDOFF)/scan_definitions.txt
 
@@ -225,14 +226,14 @@ $(HANDOFF)/scan_definitions.txt: $(FINAL_RESULTS)/6_final.v scripts/scan_definit
 .PHONY: scan-definitions-bad
 
 scan-definitions-bad:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	$(PYTHON) scripts/scan_definitions.py --bad $(FINAL_RESULTS)/6_final.v $(OWN_CHECKS)/bad_scan_definitions
 
 # Check the group clock gates and a read fault in each macro on the final netlist
 .PHONY: internal internal-bad
 
 internal:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	bash tests/internal/run.sh $(FINAL_RESULTS)/6_final.v
 
 internal-bad:
@@ -240,7 +241,7 @@ internal-bad:
 
 # Hold each shift clock's arrivals within 0.8 ns, one session a corner
 check-shift-spread:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	status=0; for corner in $(CHECK_CORNERS); do \
 	  CHECK_RESULTS=$(FINAL_RESULTS) CHECK_STAGE=$(CHECK_STAGE) CHECK_CORNER=$$corner CHECK_WORK=$(OWN_CHECKS) \
 	    $(CHECK_OPENROAD) scripts/shift_clock_spread.tcl || status=1; \
@@ -248,7 +249,7 @@ check-shift-spread:
 
 # Show the check failing: four flops of shift group 1 clocked through four delay cells, at the fast corner
 check-shift-spread-bad:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	CHECK_SOURCE=$(FINAL_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_shift_clock CHECK_STAGE=$(CHECK_STAGE) \
 	  $(CHECK_OPENROAD) scripts/make_bad_shift_clock.tcl
 	! CHECK_RESULTS=$(OWN_CHECKS)/bad_shift_clock CHECK_STAGE=$(CHECK_STAGE) CHECK_CORNER=fast \
@@ -257,12 +258,12 @@ check-shift-spread-bad:
 
 # Hold the hold buffers under 8% of the standard-cell area
 check-hold-area:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	CHECK_RESULTS=$(FINAL_RESULTS) CHECK_STAGE=$(CHECK_STAGE) $(CHECK_OPENROAD) scripts/hold_buffer_area.tcl
 
 # Show the check failing: unconnected delay cells named as hold buffers, up to 10% of the cell area
 check-hold-area-bad:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	CHECK_SOURCE=$(FINAL_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_hold_buffers CHECK_STAGE=$(CHECK_STAGE) \
 	  $(CHECK_OPENROAD) scripts/make_bad_hold_buffers.tcl
 	! CHECK_RESULTS=$(OWN_CHECKS)/bad_hold_buffers CHECK_STAGE=$(CHECK_STAGE) \
@@ -271,13 +272,13 @@ check-hold-area-bad:
 
 # Hold the utilization over the L to the target at the floorplan and to its band at the end
 check-utilization:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	CHECK_RESULTS=$(FINAL_RESULTS) CHECK_STAGE=$(CHECK_STAGE) CHECK_SETTINGS=flow/config.mk \
 	  $(CHECK_OPENROAD) scripts/utilization.tcl
 
 # Show the check failing: the die and the core of both copies grown 10% east and north
 check-utilization-bad:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	CHECK_SOURCE=$(FINAL_RESULTS) CHECK_BAD=$(OWN_CHECKS)/bad_utilization CHECK_STAGE=$(CHECK_STAGE) \
 	  $(CHECK_OPENROAD) scripts/make_bad_utilization.tcl
 	! CHECK_RESULTS=$(OWN_CHECKS)/bad_utilization CHECK_STAGE=$(CHECK_STAGE) CHECK_SETTINGS=flow/config.mk \
@@ -291,13 +292,13 @@ KLAYOUT_PYTHON = $(or $(PYTHON_EXE),$(PYTHON))
 .PHONY: check-ir-shift check-ir-shift-bad check-tm2 check-tm2-bad
 
 check-ir-shift:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	IR_DATABASE=$(FINAL_RESULTS)/$(CHECK_STAGE).odb IR_OUT=$(IR_CHECKS) \
 	  $(CHECK_OPENROAD) scripts/ir_shift_peak.tcl
 
 # Show the check failing with the grid fed only at its westmost point a rail, and with each cell counted twice
 check-ir-shift-bad:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	mkdir -p $(IR_CHECKS)/bad
 	awk '!seen[$$1]++' $(FINAL_RESULTS)/power_sources.txt > $(IR_CHECKS)/bad/power_sources.txt
 	! IR_DATABASE=$(FINAL_RESULTS)/$(CHECK_STAGE).odb IR_SOURCES=$(IR_CHECKS)/bad/power_sources.txt \
@@ -308,7 +309,7 @@ check-ir-shift-bad:
 
 # Check TM2.bR, the 5 um space beside wide TopMetal2 lines, on the final GDS
 check-tm2:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	$(KLAYOUT_PYTHON) scripts/tm2_spacing.py $(FINAL_RESULTS)/6_final.gds
 
 # Show the check failing on wide lines 3 um apart, and passing at 6 um, on a 40 um run and on narrow lines
@@ -328,6 +329,7 @@ check-tm2-bad:
 
 signoff:
 	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory eco
 	status=0; \
 	signoff run signoff/oam.toml --record -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
@@ -352,7 +354,7 @@ HANDOFF_CHECK_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=$(HANDOFF_DATABASE) 
 # The timing models read a copy of the functional constraints without set_driving_cell, since
 # write_timing_model would count a driver on the clock ports into every arc.
 handoff:
-	$(ORFS) finish
+	$(MAKE) --no-print-directory eco
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/work
 	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF)/oam.gds

@@ -6,10 +6,11 @@ design = "design.json"
 # Time-outs at three times the default, for about 50,000 cells and eleven macros
 patience = 3
 
-# The flow's variant and stage to judge: the layout flow's final database, the routed repair's
-# (-D variant=lanes3eco3, after the three passes of make eco), or the placed one (-D stage=3_place) for the logic checks while the layout runs
+# The flow's variant and stage to judge: the last pass of make eco on the routed block, the layout flow's
+# own final database (-D variant=lanes3), or the placed one (-D variant=lanes3 -D stage=3_place) for the
+# logic checks while the layout runs
 [vars]
-variant = "lanes3"
+variant = "lanes3eco3"
 stage = "6_final"
 
 [files]
