@@ -78,6 +78,8 @@ rel7               tree       -0.19     -0.5         0.05      \-       \-    \-
 rel7               global rte 0.00      0.0          0.05      0        \-    \-
 rel7               rt. repair -0.24     \-           +0.050    0        0     \-
 rel7               GDS        -0.39     -2.7         -0.053    0        \-    1.36
+rel7eco2           GDS        -0.15     -0.85        +0.027    \-       \-    1.37
+rel7eco3           GDS        -0.07     -0.21        +0.027    \-       \-    1.37
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The row ci rehearsal is ``bash .ci/run`` on a clean clone of the commit that
@@ -192,3 +194,7 @@ in the flow), 8 threads; its rows read as rel6's, its GDS row gives
 sign-off's worst hold including the output ports and its area sign-off's
 cell area, from every group but the DRC deck, the record, coverage and
 mutants (runs/time-of-day-carry.rst).
+Runs rel7eco2 and rel7eco3 are the second and third passes of ``make eco``
+on rel7's routed database, each sizing only, with sign-off's figures from
+every group but the DRC deck, the record, coverage and mutants
+(runs/routed-eco.rst).

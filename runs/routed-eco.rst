@@ -178,3 +178,86 @@ was not looked into.
 
 The picture is the filled layout of rel5eco (``make eco`` on rel5, the
 picture stage of flow/picture.tcl).
+
+Sizing passes on rel7
+---------------------
+
+Run rel7 (runs/time-of-day-carry.rst) is the first routed database that
+``make eco`` took on with the sizing-only passes. The first pass's view of
+the extraction read setup at -0.390 ns and 2.65 ns in all, exactly what
+sign-off read on the same database. Its repair_design added 214 buffers in
+198 nets for 37 slew, 58 fanout and 105 capacitance misses, which took its
+own view to -0.790 ns, and its timing repair to +0.049 ns with 84 hold
+buffers; 797 nets were routed again. Read on its routed wires by the second
+pass, the result was at -1.437 ns (22.9 ns in all), the rel5eco error again.
+The second pass resized 12 cells, swapped pins on 23 and added 3 hold
+buffers (97 nets rerouted), and sign-off read:
+
+=============================== ================== ==================
+Figure (sign-off, slow unless   rel7               rel7eco2
+named)
+=============================== ================== ==================
+Setup, func and BIST            -0.390 ns, 19 ep   -0.151 ns, 12 ep
+Setup TNS                       -2.65 ns           -0.85 ns
+Worst hold (internal, outputs)  -0.018, -0.053 ns  +0.027 ns
+Slew pins over                  99                 23
+Capacitance pins over           106                23
+Port-register skew              0.565 ns           0.574 ns
+Antenna, routing, LVS           pass               pass
+=============================== ================== ==================
+
+Eleven of its twelve misses are the time-of-day adder (worst
+``u_tod_counter.nanoseconds[2]`` to ``seconds[17]``), the twelfth lane 0's
+FCS patch (-0.073 ns). The second pass's own view had ended at -0.012 ns,
+since the resizer prices the nets of a resized cell on estimates. The
+worst capacitance pin is a first-pass buffer the second pass did not
+touch (fanout17146/X, 573 fF against 300), and the worst slew pins are
+the diodes on its net.
+
+A third pass, the same sizing on the second pass's result, read -0.151 ns
+(0.85 ns in all) before its repair, equal to sign-off, and ended at
+-0.073 ns on its own view (55 nets rerouted).
+``make eco`` took 41 minutes for the first two passes (6 threads) and 20
+for the third (8 threads). Sign-off of the third pass's database (variant
+lanes3eco3, every group but the DRC deck, the record, coverage and
+mutants, ``-j 10``):
+
+=============================== ================== ==================
+Figure (sign-off)               rel7eco2           rel7eco3
+=============================== ================== ==================
+Setup, func and BIST, slow      -0.151 ns, 12 ep   -0.067 ns, 7 ep
+Setup TNS                       -0.85 ns           -0.21 ns
+Worst hold, every corner        +0.027 ns          +0.027 ns
+Slew and capacitance pins, slow 23 and 23          23 and 23
+=============================== ================== ==================
+
+The seven misses::
+
+    -0.067 lane[0].u_lane_tx.u_patch.patch[16]/D <- lane[0].u_lane_tx.u_patch.partial[31]
+    -0.052 u_tod_counter.seconds[17]/D <- u_tod_counter.nanoseconds[2]
+    -0.048 u_tod_counter.nanoseconds[23]/D <- u_tod_counter.nanoseconds[2]
+    -0.022 u_tod_counter.nanoseconds[18]/D <- u_tod_counter.nanoseconds[2]
+    -0.014 u_tod_counter.seconds[19]/D <- u_tod_counter.nanoseconds[2]
+    -0.006 u_tod_counter.nanoseconds[19]/D <- u_tod_counter.nanoseconds[2]
+    -0.002 lane[1].u_lane_tx.u_patch.window_state[29]/D <- lane[1].u_lane_tx.field_mark[28]
+
+Bench, gatesim, equivalence, the RTL comparison, crossings, routing,
+antennas, LVS, the drop and constraints passed on it. ``make signoff``,
+the own checks and ``make handoff`` now read this database. The ECO does
+not touch the clock tree, so port-register skew and the one clock pin over
+its slew limit stay as rel7 left them.
+
+What is left for the sizing passes is logic depth in the time-of-day adder
+and the FCS patch, which the RTL has to shorten. The 23 pins over their
+slew and capacitance limits sit on first-pass buffers that the sizing
+passes leave alone (fanout17146/X, 573 fF); a repair_design limited to
+resizing in the sizing passes was not tried. The second pass read its own
+result 0.14 ns better than sign-off did, the third 0.006 ns worse. The
+third resized no cell, swapped pins on 16 and stopped at -0.073 ns
+(RSZ-0062, unable to repair all setup violations).
+
+.. image:: rel7eco3.png
+   :alt: Routed layout of run rel7eco3
+
+The picture is the filled layout of rel7eco3 (the third pass of
+``make eco`` on rel7, the picture stage of flow/picture.tcl).

@@ -8,9 +8,11 @@ receive count and time of day of incoming ones to the queue manager. It is
 one flat block in IHP SG13G2 at 115 MHz with three stamping lanes, eight
 counter-bank SRAMs and three context SRAMs.
 
-![Routed layout of run rel7](runs/rel7.png)
+![Routed layout of run rel7eco3](runs/rel7eco3.png)
 
-The picture is the routed, filled block of run rel7 (commit b6a7ab4).
+The picture is the routed, filled block of run rel7eco3: `make eco` on
+run rel7's layout of commit b6a7ab4, with the ECO scripts of commit
+4d5756c.
 
 ## Release 1.0
 
@@ -32,26 +34,30 @@ runs/closure.rst gives each miss, its cause and what changed since.
 Run rel7 is the layout of commit b6a7ab4, every stage from synthesis on (8
 threads, 2 h 23 min): the time-of-day adder carries two seconds where a
 step makes the sum reach 2 x 10^9 ns, and the flow holds the memory inputs
-to 0.30 ns of hold uncertainty (runs/time-of-day-carry.rst). Sign-off ran
-every group but the DRC deck, the record, coverage and mutants (`signoff
-run --only`, at commit a66bc64, whose design files are rel7's); coverage
-and mutants passed in the CI rehearsal of a66bc64. 22 checks passed, among
-them the bench, the gate-level bench, equivalence, the RTL comparison,
-crossings, routing, antennas, LVS, the functional drop, constraints and
-exceptions, and both scan modes met timing. The functional and BIST modes
-now time `mbist_en` at its 4.35 ns budget (setup +0.397 ns, hold
-+0.408 ns), and the hand-off timing models carry its setup and hold arcs.
-Slack, clocks and electrical stay open. The table's rows name the run that
-gave each figure.
+to 0.30 ns of hold uncertainty (runs/time-of-day-carry.rst). `make eco`
+then repairs the routed block on its extraction in three incremental
+passes, the last two only resizing (runs/routed-eco.rst); its last pass,
+rel7eco3, is the database that `make signoff`, the own checks and `make
+handoff` read. Sign-off of rel7eco3 ran every group but the DRC deck, the
+record, coverage and mutants (`signoff run --only`); coverage and mutants
+passed in the CI rehearsal of a66bc64, whose design files are rel7's. 23
+checks passed, among them the bench, the gate-level bench, equivalence,
+the RTL comparison, crossings, routing, antennas, LVS, the functional drop,
+constraints, exceptions and the die-area goal, and hold and both scan modes
+are met. The functional and BIST modes time `mbist_en` at its 4.35 ns
+budget (setup +0.407 ns, hold +0.407 ns), and the hand-off timing models
+carry its setup and hold arcs. Slack (setup, -0.067 ns on 7 endpoints),
+clocks and electrical stay open. The table gives rel7eco3's figures
+unless a row names another run.
 
 ## Targets and results
 
 | Target | Required | Measured (run rel7 unless another run is named) | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | setup WNS -0.390 ns in func and BIST (19 endpoints, 2.65 ns in all), worst from lane 0's context read strobe to its context macro, then the time-of-day adder (-0.274 ns) and the FCS patch (-0.271 ns); recovery passes (open). rel6: -0.404 ns (51 endpoints); rel5: -0.64 ns (160) | signoff, slack |
-| Hold | no violation | -0.018 ns at fast on 3 endpoints in lane 1's stage data (open). rel6: -0.185 ns at fast (97 endpoints), led by the memories' data inputs | signoff, slack |
+| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | setup WNS -0.067 ns in func and BIST (7 endpoints, 0.21 ns in all): lane 0's FCS patch, the time-of-day adder (-0.052 ns) and lane 1's patch window (-0.002 ns); recovery passes (open). rel7 before the ECO: -0.390 ns (19 endpoints); rel6: -0.404 ns (51) | signoff, slack |
+| Hold | no violation | met, worst +0.027 ns over every mode and corner. rel7 before the ECO: -0.018 ns (3 endpoints); rel6: -0.185 ns (97) | signoff, slack |
 | Scan modes | shift and capture closed | setup and hold pass in shift and capture | signoff, slack |
-| Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | lane 2's `cl_tx_data` outputs miss their hold budget by up to 0.053 ns at fast (18 ports, open); `mbist_en` setup +0.397 ns, hold +0.408 ns | signoff, slack |
+| Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | met, input and output, setup and hold; `mbist_en` setup +0.407 ns, hold +0.407 ns. rel7 before the ECO: lane 2's `cl_tx_data` missed hold by up to 0.053 ns | signoff, slack |
 | Lane latency | the same for every frame, at most 14 cycles | 12 cycles, spread 0 | signoff, bench |
 | Lane throughput | one beat a cycle | 1.000 beats a cycle | signoff, bench (workload run) |
 | Flops | at most 11,200 (16 chains of 700) | 11,179, of which 11,175 in 16 chains of at most 699 and 4 on `test_clk` | `make shift-sim` |
@@ -59,12 +65,12 @@ gave each figure.
 | Instances | about 30,000 | 47,444 cells after synthesis, at three lanes, the fewest that the requirements accept. The planned size is corrected to about 58,000 instances, since the per-lane FCS advance and the 128-bit delay lines are larger than the plan estimated (doc/specification.rst, Lane count); the size check passed | signoff, size |
 | Utilization at RTL freeze | 52% over the L | 52.7% at the floorplan | `make check-utilization` |
 | Die | the outline frozen with the RTL, at most 5,356,000 um2 | 2,927.52 by 1,829.52 um, 5,355,956 um2; the goals group passed | signoff, goals |
-| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | 1.14% (13.7 mV) on VDD at 166.7 mW | signoff, ir (estimate: typical-only SRAM power) |
-| Static IR drop, shift | 24 mV a rail at 1.25 times the shift peak | 10.6 mV on VDD and 10.1 mV on VSS at 1.25 times 95.7 mW | `make check-ir-shift` (estimate) |
-| Hold buffers | under 8% of cell area | 3.44% (2,854 hold buffers) | `make check-hold-area` |
-| Shift clock arrivals | within 0.8 ns | 0.676 ns at slow (shift_clk1), within 0.8 ns at every corner | `make check-shift-spread` |
-| Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | port-register skew 0.565 ns at slow (256 of 2,882 port registers, lane 0's `out_data` late), clock-pin slew 255 ps at typical on one pin (lane 0's stamp queue) (open). rel5: 0.507 ns and 111 ps | signoff, clocks |
-| Slew, capacitance | the kit's limits | 99 and 106 pins at slow (open). rel6: 89 and 87 | signoff, electrical |
+| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | 1.14% (13.7 mV) on VDD at 167.2 mW | signoff, ir (estimate: typical-only SRAM power) |
+| Static IR drop, shift | 24 mV a rail at 1.25 times the shift peak | 10.7 mV on VDD and 10.2 mV on VSS at 1.25 times 96.1 mW | `make check-ir-shift` (estimate) |
+| Hold buffers | under 8% of cell area | 3.58% (2,980 hold buffers) | `make check-hold-area` |
+| Shift clock arrivals | within 0.8 ns | 0.680 ns at slow (shift_clk1), within 0.8 ns at every corner | `make check-shift-spread` |
+| Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | port-register skew 0.576 ns at slow (256 of 2,882 port registers, lane 0's `out_data` late), clock-pin slew 264 ps at typical on one pin (lane 0's stamp queue) (open); the ECO leaves the tree as rel7 built it. rel5: 0.507 ns and 111 ps | signoff, clocks |
+| Slew, capacitance | the kit's limits | 23 and 23 pins at slow, on first-pass ECO buffers and their diodes (open). rel7 before the ECO: 99 and 106 | signoff, electrical |
 | Routing, antennas, LVS | clean | clean. rel6: 4 nets over the antenna ratio | signoff, routing, antenna, lvs |
 | DRC | clean, no waiver | rel4 and rel5: 0 markers from the front-end, back-end and well rules, extra rules not finished; rel1: 0 markers, whole deck, no waiver; not run on rel7 | signoff, drc |
 | TopMetal2 | none in the block | 0 shapes | `make check-tm2` |
@@ -74,28 +80,25 @@ gave each figure.
 
 ## Status
 
-The block is **not signed off**. Closed in rel7 (sign-off without the DRC
-deck, the record, coverage and mutants): the bench, the gate-level bench,
-equivalence, the RTL comparison, crossings, structure, size, placement,
-macros, the power grid, routing, antennas, LVS, parasitics, corners,
-constraints, exceptions, power, the functional drop, the die-area goal,
-both scan modes, and every own check. Coverage and mutants passed in the
-CI rehearsal of the same design files. The DRC deck's front-end, back-end
-and well rules found 0 markers on rel5's GDS, whose floorplan and grid
-rel7 shares; its extra rules had not finished after more than five hours,
-and the deck has not been run on rel7.
+The block is **not signed off**. Closed on rel7eco3 (sign-off without the
+DRC deck, the record, coverage and mutants): the bench, the gate-level
+bench, equivalence, the RTL comparison, crossings, structure, size,
+placement, macros, the power grid, routing, antennas, LVS, parasitics,
+corners, constraints, exceptions, power, the functional drop, the die-area
+goal, hold, the port budgets, both scan modes, and every own check.
+Coverage and mutants passed in the CI rehearsal of the same design files.
+The DRC deck's front-end, back-end and well rules found 0 markers on rel5's
+GDS, whose floorplan and grid rel7 shares; its extra rules had not finished
+after more than five hours, and the deck has not been run on rel7.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup at the slow corner, -0.390 ns in rel7 on 19 endpoints: lane 0's
-  context read strobe to its macro's enables, the time-of-day adder with
-  its fourth candidate, the FCS patch's partial sum, and a bank's result
-  valid to the lanes' stamp queue.
-- Hold: 3 endpoints by up to 0.018 ns at fast, and 18 `cl_tx_data` outputs
-  of lane 2 by up to 0.053 ns.
-- Port-register skew, 0.565 ns against 0.5 (256 port registers), and one
-  clock pin at 255 ps of slew at typical.
-- Slew and capacitance, 99 and 106 pins at slow.
+- Setup at the slow corner, -0.067 ns on 7 endpoints: lane 0's FCS patch
+  (partial sum to patch), the time-of-day adder with its fourth candidate,
+  and lane 1's patch window. The ECO's sizing has nothing left on them.
+- Port-register skew, 0.576 ns against 0.5 (256 port registers, lane 0's
+  `out_data` late), and one clock pin at 264 ps of slew at typical.
+- Slew and capacitance, 23 pins each at slow, on first-pass ECO buffers.
 
 ## Using the repository
 
