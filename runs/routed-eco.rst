@@ -242,7 +242,8 @@ The seven misses::
     -0.002 lane[1].u_lane_tx.u_patch.window_state[29]/D <- lane[1].u_lane_tx.field_mark[28]
 
 Bench, gatesim, equivalence, the RTL comparison, crossings, routing,
-antennas, LVS, the drop and constraints passed on it. ``make signoff``,
+antennas, LVS, the drop and constraints passed on it, and so did every
+own check, ``make handoff`` and ``make handoff-check``. ``make signoff``,
 the own checks and ``make handoff`` now read this database. The ECO does
 not touch the clock tree, so port-register skew and the one clock pin over
 its slew limit stay as rel7 left them.
