@@ -96,7 +96,8 @@ global_route -start_incremental
 # which sized run rel3eco's buffers for pin loads alone.
 est::set_parasitics_src placement
 set sizing_only [expr {[info exists ::env(OAM_ECO_SIZING)] && $::env(OAM_ECO_SIZING)}]
-if {!$sizing_only} {
+set clock_only [expr {[info exists ::env(OAM_ECO_CLOCK)] && $::env(OAM_ECO_CLOCK)}]
+if {!$sizing_only && !$clock_only} {
   repair_design -verbose
   puts "After repair_design:"
   report_worst_slack -max -digits 3
@@ -115,10 +116,20 @@ set setup_args {-setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -
 if {$sizing_only || [design_is_routed]} {
   lappend setup_args -skip_buffering -skip_gate_cloning
 }
-puts "Setup repair: [join $setup_args]"
-repair_timing {*}$setup_args
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-puts "After repair_timing:"
+
+# Balance the clock tree again on the extraction instead (OAM_ECO_CLOCK)
+# The tree stage balances on placement estimates, and routing moved whole stage gates' flops by up to
+# 0.23 ns against the rest of their group on rel7. This pass repairs nothing else, since the balancing
+# leaves the parasitics estimate in a state that the resizer refuses (EST-0104).
+if {$clock_only} {
+  source $::env(OAM_FLOW_DIR)/plan.tcl
+  source $::env(OAM_FLOW_DIR)/clock_balance.tcl
+} else {
+  puts "Setup repair: [join $setup_args]"
+  repair_timing {*}$setup_args
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
+puts "After the repair:"
 report_worst_slack -max -digits 3
 report_tns -max -digits 2
 report_worst_slack -min -digits 3
