@@ -70,21 +70,20 @@ macro-row-nets:
 # make layout stops before this stage. Two more passes, each on the routed result of the pass before, only
 # resize cells (OAM_ECO_SIZING), on an extraction of that result's wires. The resizer prices a resized
 # cell's nets on estimates, so each pass reads some of its own work short: on rel7 the second pass ended
-# at -0.012 ns and sign-off read -0.151 ns on the same database. The fourth pass (OAM_ECO_CLOCK) only
+# at -0.012 ns and sign-off read -0.151 ns on the same database. The last pass (OAM_ECO_CLOCK) only
 # balances the stage gates and the trunk registers of the clock tree again, on the extracted wires
-# (clock_balance.tcl), and a last sizing pass repairs what that moved.
+# (clock_balance.tcl). A sizing pass after it read -0.017 ns on its own view of rel7 and -0.167 ns at
+# sign-off, against -0.053 ns before it, so there is none.
 ECO_RESULTS = $(FLOW_RESULTS)eco
 ECO_SIZING_FIRST = $(FLOW_RESULTS)eco2
 ECO_SIZING_RESULTS = $(FLOW_RESULTS)eco3
 ECO_CLOCK_RESULTS = $(FLOW_RESULTS)eco4
-ECO_FINAL_RESULTS = $(FLOW_RESULTS)eco5
-ECO_REPORTS = $(subst /results/,/reports/,$(ECO_FINAL_RESULTS))
+ECO_REPORTS = $(subst /results/,/reports/,$(ECO_CLOCK_RESULTS))
 ECO = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco
 ECO_SIZING = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco3 OAM_ECO_SIZING=1
 ECO_CLOCK = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco4 OAM_ECO_CLOCK=1
-ECO_FINAL = $(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco5 OAM_ECO_SIZING=1
 # Sign-off, the own checks and the hand-off read the last ECO pass's database
-FINAL_RESULTS = $(ECO_FINAL_RESULTS)
+FINAL_RESULTS = $(ECO_CLOCK_RESULTS)
 
 .PHONY: eco
 eco:
@@ -111,14 +110,13 @@ $(eval $(call eco_pass,$(FLOW_RESULTS),$(ECO_RESULTS),$(ECO)))
 $(eval $(call eco_pass,$(ECO_RESULTS),$(ECO_SIZING_FIRST),$(ORFS) FLOW_VARIANT=$(notdir $(FLOW_RESULTS))eco2 OAM_ECO_SIZING=1))
 $(eval $(call eco_pass,$(ECO_SIZING_FIRST),$(ECO_SIZING_RESULTS),$(ECO_SIZING)))
 $(eval $(call eco_pass,$(ECO_SIZING_RESULTS),$(ECO_CLOCK_RESULTS),$(ECO_CLOCK)))
-$(eval $(call eco_pass,$(ECO_CLOCK_RESULTS),$(ECO_FINAL_RESULTS),$(ECO_FINAL)))
 
-$(ECO_FINAL_RESULTS)/6_final.odb: $(ECO_FINAL_RESULTS)/5_route.odb
-	$(ECO_FINAL) do-finish
-	$(ECO_FINAL) do-gds
+$(ECO_CLOCK_RESULTS)/6_final.odb: $(ECO_CLOCK_RESULTS)/5_route.odb
+	$(ECO_CLOCK) do-finish
+	$(ECO_CLOCK) do-gds
 
-$(ECO_REPORTS)/6_final.png: $(ECO_FINAL_RESULTS)/6_final.odb flow/picture.tcl
-	$(ECO_FINAL) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_final_picture OR_ARGS=-gui PICTURE_STAGE=6_final
+$(ECO_REPORTS)/6_final.png: $(ECO_CLOCK_RESULTS)/6_final.odb flow/picture.tcl
+	$(ECO_CLOCK) run RUN_SCRIPT=flow/picture.tcl RUN_LOG_NAME_STEM=6_final_picture OR_ARGS=-gui PICTURE_STAGE=6_final
 
 # Run through global placement and check constraints, macros, supplies and clock cells
 flow-ci:

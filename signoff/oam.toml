@@ -10,7 +10,7 @@ patience = 3
 # own final database (-D variant=lanes3), or the placed one (-D variant=lanes3 -D stage=3_place) for the
 # logic checks while the layout runs
 [vars]
-variant = "lanes3eco5"
+variant = "lanes3eco4"
 stage = "6_final"
 
 [files]
