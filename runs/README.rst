@@ -80,6 +80,10 @@ rel7               rt. repair -0.24     \-           +0.050    0        0     \-
 rel7               GDS        -0.39     -2.7         -0.053    0        \-    1.36
 rel7eco2           GDS        -0.15     -0.85        +0.027    \-       \-    1.37
 rel7eco3           GDS        -0.07     -0.21        +0.027    \-       \-    1.37
+rel7eco4           GDS        -0.05     -0.15        +0.030    \-       \-    1.37
+rel7eco5           GDS        -0.17     -0.68        +0.052    \-       \-    \-
+rel8               tree       -0.19     -0.2         0.05      \-       \-    \-
+rel8               global rte -0.12     -0.8         0.05      0        \-    \-
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The row ci rehearsal is ``bash .ci/run`` on a clean clone of the commit that
@@ -166,6 +170,11 @@ Records:
   first result on rel5.
 - cross-die-registers.rst: register stages on the cross-die control paths,
   and run rel6.
+- time-of-day-carry.rst: the time-of-day adder's two-second carry, the
+  timing of mbist_en, and run rel7.
+- clock-balance.rst: the late stage gates and the registers on trunk
+  nets of rel7's tree, the clock ECO pass (rel7eco4, rel7eco5), and the
+  same balancing in the tree stage (rel8).
 
 Run rel4 is the layout of commit b317e9c (the BIST bus registered beside
 each macro, and the clock bands) from an empty build folder, 8 threads; its
@@ -198,3 +207,12 @@ Runs rel7eco2 and rel7eco3 are the second and third passes of ``make eco``
 on rel7's routed database, each sizing only, with sign-off's figures from
 every group but the DRC deck, the record, coverage and mutants
 (runs/routed-eco.rst).
+Run rel7eco4 is the fourth pass of ``make eco`` on rel7eco3, which
+balances the clock tree again on the routed wires (commit b699d19, 8
+threads), with sign-off's figures from every group but the DRC deck, the
+record, coverage and mutants. Run rel7eco5 was a fifth, sizing-only pass
+on it, judged by sign-off's functional-mode timing only and dropped, since
+it lost 0.11 ns of setup. Run rel8 took rel7's placement through the tree
+stage of commit b699d19 and the layout flow after it (8 threads); its rows
+give the flow's own figures (runs/clock-balance.rst).
+

@@ -8,11 +8,11 @@ receive count and time of day of incoming ones to the queue manager. It is
 one flat block in IHP SG13G2 at 115 MHz with three stamping lanes, eight
 counter-bank SRAMs and three context SRAMs.
 
-![Routed layout of run rel7eco3](runs/rel7eco3.png)
+![Routed layout of run rel7eco4](runs/rel7eco4.png)
 
-The picture is the routed, filled block of run rel7eco3: `make eco` on
+The picture is the routed, filled block of run rel7eco4: `make eco` on
 run rel7's layout of commit b6a7ab4, with the ECO scripts of commit
-4d5756c.
+b699d19.
 
 ## Release 1.0
 
@@ -36,28 +36,36 @@ threads, 2 h 23 min): the time-of-day adder carries two seconds where a
 step makes the sum reach 2 x 10^9 ns, and the flow holds the memory inputs
 to 0.30 ns of hold uncertainty (runs/time-of-day-carry.rst). `make eco`
 then repairs the routed block on its extraction in three incremental
-passes, the last two only resizing (runs/routed-eco.rst); its last pass,
-rel7eco3, is the database that `make signoff`, the own checks and `make
-handoff` read. Sign-off of rel7eco3 ran every group but the DRC deck, the
-record, coverage and mutants (`signoff run --only`); coverage and mutants
-passed in the CI rehearsal of a66bc64, whose design files are rel7's. 23
-checks passed, among them the bench, the gate-level bench, equivalence,
-the RTL comparison, crossings, routing, antennas, LVS, the functional drop,
-constraints, exceptions and the die-area goal, and hold and both scan modes
-are met. The functional and BIST modes time `mbist_en` at its 4.35 ns
-budget (setup +0.407 ns, hold +0.407 ns), and the hand-off timing models
-carry its setup and hold arcs. Slack (setup, -0.067 ns on 7 endpoints),
-clocks and electrical stay open. The table gives rel7eco3's figures
+passes, the last two only resizing (runs/routed-eco.rst), and a fourth
+pass balances the clock tree again on the routed wires
+(runs/clock-balance.rst). That pass, rel7eco4, is the database that `make
+signoff`, the own checks and `make handoff` read. Sign-off of rel7eco4 ran
+every group but the DRC deck, the record, coverage and mutants (`signoff
+run --only`); coverage and mutants passed in the CI rehearsal of a66bc64,
+whose design files are rel7's. 23 checks passed, among them the bench,
+the gate-level bench, equivalence, the RTL comparison, crossings, routing,
+antennas, LVS, the functional drop, constraints, exceptions and the
+die-area goal, and hold and both scan modes are met. The clocks group
+failed only on its pending row, under which nothing failed any more, and
+that row is removed. The functional and BIST modes time `mbist_en` at its
+4.35 ns budget (setup +0.414 ns, hold +0.404 ns), and the hand-off timing
+models carry its setup and hold arcs. Slack (setup, -0.053 ns on 7
+endpoints) and electrical stay open. The table gives rel7eco4's figures
 unless a row names another run.
+
+Since commit b699d19 the tree stage does the same balancing on placement
+estimates, so `make layout` no longer rebuilds rel7's tree. Run rel8 takes
+rel7's placement through that tree stage and the rest of the layout flow;
+its routed result has not been judged by sign-off (runs/clock-balance.rst).
 
 ## Targets and results
 
 | Target | Required | Measured (run rel7 unless another run is named) | Source |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | setup WNS -0.067 ns in func and BIST (7 endpoints, 0.21 ns in all): lane 0's FCS patch, the time-of-day adder (-0.052 ns) and lane 1's patch window (-0.002 ns); recovery passes (open). rel7 before the ECO: -0.390 ns (19 endpoints); rel6: -0.404 ns (51) | signoff, slack |
-| Hold | no violation | met, worst +0.027 ns over every mode and corner. rel7 before the ECO: -0.018 ns (3 endpoints); rel6: -0.185 ns (97) | signoff, slack |
+| Core clock, slow corner with OCV | 8.695 ns (115 MHz) | setup WNS -0.053 ns in func and BIST (7 endpoints, 0.15 ns in all): the time-of-day adder (5 endpoints), lane 0's FCS patch (-0.002 ns) and lane 1's patch window (-0.00003 ns); recovery passes (open). rel7eco3: -0.067 ns (7 endpoints); rel7 before the ECO: -0.390 ns (19); rel6: -0.404 ns (51) | signoff, slack |
+| Hold | no violation | met, worst +0.030 ns over every mode and corner. rel7 before the ECO: -0.018 ns (3 endpoints); rel6: -0.185 ns (97) | signoff, slack |
 | Scan modes | shift and capture closed | setup and hold pass in shift and capture | signoff, slack |
-| Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | met, input and output, setup and hold; `mbist_en` setup +0.407 ns, hold +0.407 ns. rel7 before the ECO: lane 2's `cl_tx_data` missed hold by up to 0.053 ns | signoff, slack |
+| Port budgets | west 3.9, east 3.5, notch 3.1, south 4.35 ns | met, input and output, setup and hold; `mbist_en` setup +0.414 ns, hold +0.404 ns. rel7 before the ECO: lane 2's `cl_tx_data` missed hold by up to 0.053 ns | signoff, slack |
 | Lane latency | the same for every frame, at most 14 cycles | 12 cycles, spread 0 | signoff, bench |
 | Lane throughput | one beat a cycle | 1.000 beats a cycle | signoff, bench (workload run) |
 | Flops | at most 11,200 (16 chains of 700) | 11,179, of which 11,175 in 16 chains of at most 699 and 4 on `test_clk` | `make shift-sim` |
@@ -65,11 +73,11 @@ unless a row names another run.
 | Instances | about 30,000 | 47,444 cells after synthesis, at three lanes, the fewest that the requirements accept. The planned size is corrected to about 58,000 instances, since the per-lane FCS advance and the 128-bit delay lines are larger than the plan estimated (doc/specification.rst, Lane count); the size check passed | signoff, size |
 | Utilization at RTL freeze | 52% over the L | 52.7% at the floorplan | `make check-utilization` |
 | Die | the outline frozen with the RTL, at most 5,356,000 um2 | 2,927.52 by 1,829.52 um, 5,355,956 um2; the goals group passed | signoff, goals |
-| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | 1.14% (13.7 mV) on VDD at 167.2 mW | signoff, ir (estimate: typical-only SRAM power) |
+| Static IR drop, functional | 1.6% (19 mV) a rail at the workload | 1.14% (13.7 mV) on VDD at 167.3 mW | signoff, ir (estimate: typical-only SRAM power) |
 | Static IR drop, shift | 24 mV a rail at 1.25 times the shift peak | 10.7 mV on VDD and 10.2 mV on VSS at 1.25 times 96.1 mW | `make check-ir-shift` (estimate) |
 | Hold buffers | under 8% of cell area | 3.58% (2,980 hold buffers) | `make check-hold-area` |
-| Shift clock arrivals | within 0.8 ns | 0.680 ns at slow (shift_clk1), within 0.8 ns at every corner | `make check-shift-spread` |
-| Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | port-register skew 0.576 ns at slow (256 of 2,882 port registers, lane 0's `out_data` late), clock-pin slew 264 ps at typical on one pin (lane 0's stamp queue) (open); the ECO leaves the tree as rel7 built it. rel5: 0.507 ns and 111 ps | signoff, clocks |
+| Shift clock arrivals | within 0.8 ns | 0.541 ns at slow (shift_clk3), within 0.8 ns at every corner. rel7eco3: 0.680 ns | `make check-shift-spread` |
+| Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | port-register skew 0.443 ns at slow (lane 1's `u_lane_rx.req_index[1]`, early), clock-pin slew 74 ps at typical; the clocks group passes. rel7eco3: 0.576 ns (256 port registers late) and 264 ps | signoff, clocks |
 | Slew, capacitance | the kit's limits | 23 and 23 pins at slow, on first-pass ECO buffers and their diodes (open). rel7 before the ECO: 99 and 106 | signoff, electrical |
 | Routing, antennas, LVS | clean | clean. rel6: 4 nets over the antenna ratio | signoff, routing, antenna, lvs |
 | DRC | clean, no waiver | rel4 and rel5: 0 markers from the front-end, back-end and well rules, extra rules not finished; rel1: 0 markers, whole deck, no waiver; not run on rel7 | signoff, drc |
@@ -80,12 +88,13 @@ unless a row names another run.
 
 ## Status
 
-The block is **not signed off**. Closed on rel7eco3 (sign-off without the
+The block is **not signed off**. Closed on rel7eco4 (sign-off without the
 DRC deck, the record, coverage and mutants): the bench, the gate-level
 bench, equivalence, the RTL comparison, crossings, structure, size,
 placement, macros, the power grid, routing, antennas, LVS, parasitics,
-corners, constraints, exceptions, power, the functional drop, the die-area
-goal, hold, the port budgets, both scan modes, and every own check.
+corners, constraints, exceptions, power, the functional drop, the clock
+tree, the die-area goal, hold, the port budgets, both scan modes, and
+every own check.
 Coverage and mutants passed in the CI rehearsal of the same design files.
 The DRC deck's front-end, back-end and well rules found 0 markers on rel5's
 GDS, whose floorplan and grid rel7 shares; its extra rules had not finished
@@ -93,11 +102,10 @@ after more than five hours, and the deck has not been run on rel7.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Setup at the slow corner, -0.067 ns on 7 endpoints: lane 0's FCS patch
-  (partial sum to patch), the time-of-day adder with its fourth candidate,
-  and lane 1's patch window. The ECO's sizing has nothing left on them.
-- Port-register skew, 0.576 ns against 0.5 (256 port registers, lane 0's
-  `out_data` late), and one clock pin at 264 ps of slew at typical.
+- Setup at the slow corner, -0.053 ns on 7 endpoints: the time-of-day
+  adder with its fourth candidate, lane 0's FCS patch (partial sum to
+  patch) and lane 1's patch window. The ECO's sizing has nothing left on
+  them.
 - Slew and capacitance, 23 pins each at slow, on first-pass ECO buffers.
 
 ## Using the repository
@@ -117,7 +125,7 @@ Verilator, Icarus Verilog, OpenROAD and KLayout, with the IHP SG13G2 kit in
 | `make handoff-check` | Holds the views to the layout; `make handoff-check-bad` shows it failing |
 | `make own-checks` | The own checks on the final layout: shift simulation, four-state reset simulation, internal gate and BIST-fault checks, floorplan and scan, utilization, hold-buffer area, shift-clock spread, drop at the scan-shift peak, TopMetal2 spacing |
 | `make own-checks-bad` | Each own check on a damaged copy, where it must fail |
-| `make eco` | A repair of the routed block on its extracted parasitics, routed incrementally as its own flow variant, then a second pass that only resizes, on an extraction of the first pass's wires (variant lanes3eco2; not part of `make layout`, runs/routed-eco.rst) |
+| `make eco` | A repair of the routed block on its extracted parasitics, routed incrementally as its own flow variant, then two passes that only resize and a fourth that balances the clock tree, each on an extraction of the pass before (variants lanes3eco2 to lanes3eco4; not part of `make layout`, runs/routed-eco.rst, runs/clock-balance.rst) |
 | `make model` | The Murphi models of the counter bank (outside CI, about five minutes) |
 
 Documents are in `doc/`: the specification, the interface (ports,
