@@ -170,6 +170,27 @@ only lines were the six delay cells). The tree read -0.19 ns of setup, as
 rel7's did, and the global-route stage's repair ended at -0.117 ns (rel7:
 0.000 ns), with hold at +0.050 ns in both. The repair on a fresh global
 route before detailed routing read -1.316 ns and ended at +0.052 ns, hold
-+0.051 ns (rel7: -0.689 ns to -0.235 ns). Sign-off has not judged rel8's
-routed result, so whether the tree stage alone meets the clock limits on
-the routed wires is not shown here.
++0.051 ns (rel7: -0.689 ns to -0.235 ns).
+
+The port registers on the two tree databases, read in an OpenSTA session
+of their own with placement parasitics, against that session's mean of
+all port registers (the method of the first table):
+
+==================================== ================ ================
+Gate (port registers only)           rel7, tree       rel8, tree
+==================================== ================ ================
+lane 0 ``g_data[11]``                +0.36 to +0.38   +0.34 to +0.36
+lane 1 ``g_data[11]``                +0.25 to +0.28   +0.16 to +0.19
+group 1 gate's own registers         -0.23 to +0.33   -0.08 to +0.44
+lane 2 ``g_data[11]``                -0.43 to -0.41   -0.43 to -0.40
+group 3 gate's own registers         -0.45 to -0.25   -0.44 to -0.25
+Largest distance from the mean       0.446 ns         0.441 ns
+==================================== ================ ================
+
+At the tree stage the balancing moves lane 1's output stage, but lane 0's
+hardly, since it aims at group 1's mean, and group 1's own registers reach
+later than on rel7 (up to +0.44 ns; not traced further). The port-register
+spread of the tree is about what rel7's was, and it is the fourth ECO pass,
+on the routed wires, that brings the routed block within the limit.
+Sign-off has not judged rel8's routed result, so whether the tree stage
+alone meets the clock limits on the routed wires is not shown.
