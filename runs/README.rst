@@ -84,6 +84,7 @@ rel7eco4           GDS        -0.05     -0.15        +0.030    \-       \-    1.
 rel7eco5           GDS        -0.17     -0.68        +0.052    \-       \-    \-
 rel8               tree       -0.19     -0.2         0.05      \-       \-    \-
 rel8               global rte -0.12     -0.8         0.05      0        \-    \-
+rel8               GDS        -0.24     -0.78        -0.035    0        \-    \-
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The row ci rehearsal is ``bash .ci/run`` on a clean clone of the commit that
@@ -213,6 +214,8 @@ threads), with sign-off's figures from every group but the DRC deck, the
 record, coverage and mutants. Run rel7eco5 was a fifth, sizing-only pass
 on it, judged by sign-off's functional-mode timing only and dropped, since
 it lost 0.11 ns of setup. Run rel8 took rel7's placement through the tree
-stage of commit b699d19 and the layout flow after it (8 threads); its rows
-give the flow's own figures (runs/clock-balance.rst).
+stage of commit b699d19 and the layout flow after it (8 threads); its tree
+and global-route rows give the flow's own figures, and its GDS row
+sign-off's slack, clocks, electrical, antenna and routing groups on the
+flow's routed result, without ECO passes (runs/clock-balance.rst).
 

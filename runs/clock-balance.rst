@@ -192,5 +192,28 @@ hardly, since it aims at group 1's mean, and group 1's own registers reach
 later than on rel7 (up to +0.44 ns; not traced further). The port-register
 spread of the tree is about what rel7's was, and it is the fourth ECO pass,
 on the routed wires, that brings the routed block within the limit.
-Sign-off has not judged rel8's routed result, so whether the tree stage
-alone meets the clock limits on the routed wires is not shown.
+The layout from the tree on took 72 minutes (8 threads): detailed routing
+ended with 0 markers after four antenna rounds (28, 5, 1 and 1 nets
+found). Sign-off of its routed result without any ECO pass (variant
+lanes3; slack, clocks, electrical, antenna and routing groups, ``-j 8``):
+
+=================================== ===================== =====================
+Figure (sign-off, slow unless       rel7, routed          rel8, routed
+named)
+=================================== ===================== =====================
+Port-register skew                  0.565 ns, 256 over    0.514 ns, 188 over
+Clock-pin slew, typical             255 ps, 1 pin over    66 ps
+Setup, func and BIST                -0.390 ns, 19 ep      -0.237 ns, 7 ep
+Worst hold, every corner            -0.018 ns             -0.020 ns
+Output hold, fast                   -0.053 ns             -0.035 ns
+Slew and capacitance pins           99 and 106            108 and 98
+Antenna nets                        0                     1
+=================================== ===================== =====================
+
+On rel8's routed wires, lane 0's output stage is at +0.50 to +0.51 ns and
+lane 2's at -0.51 to -0.49 ns against the reference, so the tree stage
+alone takes the clock-pin slew well inside its limit but leaves the
+port-register skew just over it, now on lane 2's early output registers.
+The fourth ECO pass would balance it again on the extraction, as on rel7;
+``make eco`` was not run on rel8, since rel7eco4 is the database that this
+work signs off.

@@ -41,8 +41,8 @@ pass balances the clock tree again on the routed wires
 (runs/clock-balance.rst). That pass, rel7eco4, is the database that `make
 signoff`, the own checks and `make handoff` read. Sign-off of rel7eco4 ran
 every group but the DRC deck, the record, coverage and mutants (`signoff
-run --only`); coverage and mutants passed in the CI rehearsal of a66bc64,
-whose design files are rel7's. 23 checks passed, among them the bench,
+run --only`); coverage and mutants passed in the CI rehearsals of a66bc64
+and 9796798, whose design files are rel7's. 23 checks passed, among them the bench,
 the gate-level bench, equivalence, the RTL comparison, crossings, routing,
 antennas, LVS, the functional drop, constraints, exceptions and the
 die-area goal, and hold and both scan modes are met. The clocks group
@@ -55,8 +55,12 @@ unless a row names another run.
 
 Since commit b699d19 the tree stage does the same balancing on placement
 estimates, so `make layout` no longer rebuilds rel7's tree. Run rel8 takes
-rel7's placement through that tree stage and the rest of the layout flow;
-its routed result has not been judged by sign-off (runs/clock-balance.rst).
+rel7's placement through that tree stage and the rest of the layout flow.
+Without the ECO passes, sign-off read its clock-pin slew at 66 ps and its
+port-register skew at 0.514 ns (188 registers, lane 2's output stage
+early). The tree stage alone does not close the skew, and on rel7 it is
+the ECO's clock pass on the routed wires that does
+(runs/clock-balance.rst).
 
 ## Targets and results
 
@@ -83,8 +87,8 @@ its routed result has not been judged by sign-off (runs/clock-balance.rst).
 | DRC | clean, no waiver | rel4 and rel5: 0 markers from the front-end, back-end and well rules, extra rules not finished; rel1: 0 markers, whole deck, no waiver; not run on rel7 | signoff, drc |
 | TopMetal2 | none in the block | 0 shapes | `make check-tm2` |
 | Gate-level bench, RTL comparison | pass | pass on the synthesized and final netlists; the RTL comparison matches every register | signoff, gatesim, rtl |
-| Mutants | 26 of 30 and 14 of 20 | RTL of rel7 (CI rehearsal of a66bc64): 28 of 30 and 16 of 20, survivors 6 and 22, and 90, 97, 98 and 100 in the control draw | signoff, mutants |
-| Coverage | 90% of lines and branches | RTL of rel7 (CI rehearsal of a66bc64): passed | signoff, coverage |
+| Mutants | 26 of 30 and 14 of 20 | RTL of rel7 (CI rehearsals of a66bc64 and 9796798): 28 of 30 and 16 of 20, survivors 6 and 22, and 90, 97, 98 and 100 in the control draw | signoff, mutants |
+| Coverage | 90% of lines and branches | RTL of rel7 (CI rehearsals of a66bc64 and 9796798): passed | signoff, coverage |
 
 ## Status
 
