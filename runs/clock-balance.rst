@@ -129,7 +129,9 @@ Shift clock spread (own check)      0.680 ns              0.541 ns
 Hold-buffer area (own check)        3.58%                 3.58%
 =================================== ===================== =====================
 
-The clocks group failed only on its pending row (``nothing fails under
+Some margins that were met moved by a few ps: the worst output setup
+(``qm_rx_stamp``) from +0.230 to +0.222 ns and the worst shift-mode hold
+from +0.049 to +0.030 ns. The clocks group failed only on its pending row (``nothing fails under
 the pending row oam:clocks: remove the row``), so the row is removed; 23
 other checks passed, as on rel7eco3. The port registers by the gate above
 them, against sign-off's reference (slow):
