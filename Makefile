@@ -5,10 +5,13 @@
 # four-lane variant; VERILOG_FILES and FLOW_VARIANT point the flow at other sources.
 FLOW_WORK = $(CURDIR)/build/flow
 NUM_CORES ?= 14
+# The flow's databases were built with 8 threads, and the placer and router can give other results with
+# another count, so the flow keeps 8 whatever NUM_CORES gives the checks.
+FLOW_THREADS = 8
 FLOW_INPUTS = design.json $(wildcard rtl/*.sv flow/* constraints/*)
 ORFS = python3 flow/restamp.py $(FLOW_WORK)/stamps.json $(FLOW_INPUTS) >&2 && \
   $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES)
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS)
 FLOW_RESULTS = $(shell $(ORFS) print-RESULTS_DIR | sed -n 's/^RESULTS_DIR: //p')
 FLOW_REPORTS = $(subst /results/,/reports/,$(FLOW_RESULTS))
 CHECK_BAD = $(FLOW_WORK)/check_bad
@@ -71,9 +74,11 @@ macro-row-nets:
 # resize cells (OAM_ECO_SIZING), on an extraction of that result's wires. The resizer prices a resized
 # cell's nets on estimates, so each pass reads some of its own work short: on rel7 the second pass ended
 # at -0.012 ns and sign-off read -0.151 ns on the same database. The last pass (OAM_ECO_CLOCK) only
-# balances the stage gates and the trunk registers of the clock tree again, on the extracted wires
-# (clock_balance.tcl). A sizing pass after it read -0.017 ns on its own view of rel7 and -0.167 ns at
-# sign-off, against -0.053 ns before it, so there is none.
+# balances the clock tree, on the extracted wires (eco_clock_balance.tcl): it lifts late stage gates up
+# the tree as well as delaying early ones, and takes registers off trunk nets. The tree stage of make
+# layout keeps its own balancing (clock_balance.tcl), which only delays early stage gates. A sizing pass
+# after the clock pass read -0.017 ns on its own view of rel7 and -0.167 ns at sign-off, against
+# -0.053 ns before it, so there is none.
 ECO_RESULTS = $(FLOW_RESULTS)eco
 ECO_SIZING_FIRST = $(FLOW_RESULTS)eco2
 ECO_SIZING_RESULTS = $(FLOW_RESULTS)eco3
@@ -99,7 +104,8 @@ $(2)/5_eco_in.spef: $(1)/5_route.odb flow/eco_extract.tcl
 	cp $(addprefix $(1)/,2_floorplan.odb scan_chains.txt power_sources.txt clock_cells.txt) $(2)/
 	$(3) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 
-$(2)/5_eco_grt.odb: $(2)/5_eco_in.spef flow/eco.tcl flow/global_route.tcl flow/layer_rc.tcl flow/clock_balance.tcl
+$(2)/5_eco_grt.odb: $(2)/5_eco_in.spef flow/eco.tcl flow/global_route.tcl flow/layer_rc.tcl flow/plan.tcl \
+  flow/eco_clock_balance.tcl
 	$(3) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(2)/5_route.odb: $(2)/5_eco_grt.odb flow/eco_route.tcl

@@ -123,7 +123,7 @@ if {$sizing_only || [design_is_routed]} {
 # leaves the parasitics estimate in a state that the resizer refuses (EST-0104).
 if {$clock_only} {
   source $::env(OAM_FLOW_DIR)/plan.tcl
-  source $::env(OAM_FLOW_DIR)/clock_balance.tcl
+  source $::env(OAM_FLOW_DIR)/eco_clock_balance.tcl
 } else {
   puts "Setup repair: [join $setup_args]"
   repair_timing {*}$setup_args
