@@ -80,11 +80,13 @@ rel7               rt. repair -0.24     \-           +0.050    0        0     \-
 rel7               GDS        -0.39     -2.7         -0.053    0        \-    1.36
 rel7eco2           GDS        -0.15     -0.85        +0.027    \-       \-    1.37
 rel7eco3           GDS        -0.07     -0.21        +0.027    \-       \-    1.37
-rel7eco4           GDS        -0.05     -0.15        +0.030    \-       \-    1.37
+rel7eco4           GDS        -0.05     -0.15        +0.030    \-       0     1.37
 rel7eco5           GDS        -0.17     -0.68        +0.052    \-       \-    \-
 rel8               tree       -0.19     -0.2         0.05      \-       \-    \-
 rel8               global rte -0.12     -0.8         0.05      0        \-    \-
 rel8               GDS        -0.24     -0.78        -0.035    0        \-    \-
+rel9               GDS        -0.39     -2.7         -0.053    0        \-    1.36
+rel9eco4           GDS        -0.05     -0.15        +0.030    \-       0     1.37
 ================== ========== ========= ============ ========= ======== ===== ==========
 
 The row ci rehearsal is ``bash .ci/run`` on a clean clone of the commit that
@@ -176,6 +178,9 @@ Records:
 - clock-balance.rst: the late stage gates and the registers on trunk
   nets of rel7's tree, the clock ECO pass (rel7eco4, rel7eco5), and the
   same balancing in the tree stage (rel8).
+- frozen-rebuild.rst: the tree stage and the clock ECO pass given a
+  script each, the frozen inputs, and the clean rebuild of rel7 and
+  rel7eco4 (rel9).
 
 Run rel4 is the layout of commit b317e9c (the BIST bus registered beside
 each macro, and the clock bands) from an empty build folder, 8 threads; its
@@ -218,4 +223,9 @@ stage of commit b699d19 and the layout flow after it (8 threads); its tree
 and global-route rows give the flow's own figures, and its GDS row
 sign-off's slack, clocks, electrical, antenna and routing groups on the
 flow's routed result, without ECO passes (runs/clock-balance.rst).
+The DRC column of rel7eco4 is sign-off's DRC deck, run on its own on
+that GDS (862 rules, 0 markers). Run rel9 is ``make signoff`` on a clean
+clone of commit 31a4093 (8 threads): its layout and its four ECO passes
+gave the databases of rel7 and rel7eco4 byte for byte, so its rows repeat
+theirs (runs/frozen-rebuild.rst).
 

@@ -219,3 +219,8 @@ port-register skew just over it, now on lane 2's early output registers.
 The fourth ECO pass would balance it again on the extraction, as on rel7;
 ``make eco`` was not run on rel8, since rel7eco4 is the database that this
 work signs off.
+
+Commit 31a4093 returns the tree stage to the balancing of b6a7ab4, so
+``make layout`` builds rel7's tree again, and only the ECO's clock pass
+runs the balancing above, from ``flow/eco_clock_balance.tcl``
+(runs/frozen-rebuild.rst).

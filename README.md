@@ -10,9 +10,8 @@ counter-bank SRAMs and three context SRAMs.
 
 ![Routed layout of run rel7eco4](runs/rel7eco4.png)
 
-The picture is the routed, filled block of run rel7eco4: `make eco` on
-run rel7's layout of commit b6a7ab4, with the ECO scripts of commit
-b699d19.
+The picture is the routed, filled block of run rel7eco4, which `make
+layout` and `make eco` build at commit 31a4093 and later.
 
 ## Release 1.0
 
@@ -20,7 +19,7 @@ Release 1.0 is commit 8475da4. Run rel1 built it with `make signoff` on a
 clean clone with an empty build folder: the layout flow (commit cd47f5d's
 RTL, flow and constraints, which 8475da4 keeps), then `signoff run
 signoff/oam.toml --record -j 8` (signoff 1.6d), then the project's own
-checks. Its record is `runs/signoff.csv`. The block is routed, streamed and
+checks. Its record was `runs/signoff.csv` at that commit. The block is routed, streamed and
 DRC- and LVS-clean, and it is **not signed off**. The verdict was SIGNOFF
 FAIL: 20 checks passed; gatesim, rtl, routing, drc and lvs failed only on
 their pending rows, under which nothing failed any more (those rows are
@@ -31,40 +30,50 @@ runs/closure.rst gives each miss, its cause and what changed since.
 
 ## Latest layout
 
-Run rel7 is the layout of commit b6a7ab4, every stage from synthesis on (8
-threads, 2 h 23 min): the time-of-day adder carries two seconds where a
-step makes the sum reach 2 x 10^9 ns, and the flow holds the memory inputs
-to 0.30 ns of hold uncertainty (runs/time-of-day-carry.rst). `make eco`
-then repairs the routed block on its extraction in three incremental
-passes, the last two only resizing (runs/routed-eco.rst), and a fourth
-pass balances the clock tree again on the routed wires
-(runs/clock-balance.rst). That pass, rel7eco4, is the database that `make
-signoff`, the own checks and `make handoff` read. Sign-off of rel7eco4 ran
-every group but the DRC deck, the record, coverage and mutants (`signoff
-run --only`); coverage and mutants passed in the CI rehearsals of a66bc64
-and 9796798, whose design files are rel7's. 23 checks passed, among them the bench,
-the gate-level bench, equivalence, the RTL comparison, crossings, routing,
-antennas, LVS, the functional drop, constraints, exceptions and the
-die-area goal, and hold and both scan modes are met. The clocks group
-failed only on its pending row, under which nothing failed any more, and
-that row is removed. The functional and BIST modes time `mbist_en` at its
-4.35 ns budget (setup +0.414 ns, hold +0.404 ns), and the hand-off timing
-models carry its setup and hold arcs. Slack (setup, -0.053 ns on 7
-endpoints) and electrical stay open. The table gives rel7eco4's figures
-unless a row names another run.
+Run rel7 is the layout of the RTL, flow and constraints of commit b6a7ab4,
+every stage from synthesis on (8 threads): the time-of-day adder carries
+two seconds where a step makes the sum reach 2 x 10^9 ns, and the flow
+holds the memory inputs to 0.30 ns of hold uncertainty
+(runs/time-of-day-carry.rst). `make eco` then repairs the routed block on
+its extraction in three incremental passes, the last two only resizing
+(runs/routed-eco.rst), and a fourth pass balances the clock tree on the
+routed wires (runs/clock-balance.rst). That pass, rel7eco4, is the
+database that `make signoff`, the own checks and `make handoff` read.
 
-Since commit b699d19 the tree stage does the same balancing on placement
-estimates, so `make layout` no longer rebuilds rel7's tree. Run rel8 takes
-rel7's placement through that tree stage and the rest of the layout flow.
-Without the ECO passes, sign-off read its clock-pin slew at 66 ps and its
-port-register skew at 0.514 ns (188 registers, lane 2's output stage
-early). The tree stage alone does not close the skew, and on rel7 it is
-the ECO's clock pass on the routed wires that does
-(runs/clock-balance.rst).
+From commit 31a4093 on, `make layout` and `make eco` read the scripts and
+settings that built rel7 and rel7eco4. The tree stage keeps its own
+balancing (`flow/clock_balance.tcl`), and only the ECO's clock pass runs
+the newer one (`flow/eco_clock_balance.tcl`). `flow/frozen.sha256` holds
+the sums of the 58 files that the two read, and `make frozen`, which `make
+ci` and `make signoff` run first, fails when one of them changes. Run rel9
+rebuilt both from a clean clone of 31a4093 with an empty build folder
+(`make signoff`): every stage's database, the final DEF, netlist and
+constraints of rel7 and of each ECO pass came out byte for byte the same,
+and the GDS and SPEF differ only in their dates (runs/frozen-rebuild.rst).
+The figures below therefore hold for the database that a clean `make
+signoff` builds.
+
+Run rel9's `make signoff` ran every check of `signoff` (1.6d) on the
+rebuilt rel7eco4, in 86 minutes at 8 jobs, most of them the DRC deck. The
+verdict was SIGNOFF OPEN: 26 checks passed, among them the bench, the
+gate-level bench, coverage, mutants, equivalence, the RTL comparison,
+crossings, routing, antennas, the DRC deck (862 rules, 0 markers), LVS,
+the functional drop, the clock tree, constraints, exceptions and the goals,
+and hold and both scan modes are met. Slack (setup, -0.053 ns on 7
+endpoints) and electrical are open, each under its pending row. Lock,
+frozen, rebuilt, levels, faults and record had nothing to judge: the clone
+had no lock folder beside it, the configuration freezes no database and
+lists no rebuilt view, hardened block or fault, and the run wrote its
+figures to `runs/signoff.csv`. The lock check passed on its own in the
+working checkout (`signoff run --only lock`). The
+functional and BIST modes time `mbist_en` at its 4.35 ns budget (setup
++0.414 ns, hold +0.404 ns), and the hand-off timing models carry its setup
+and hold arcs. The table gives rel9's figures, which are rel7eco4's,
+unless a row names another run.
 
 ## Targets and results
 
-| Target | Required | Measured (run rel7 unless another run is named) | Source |
+| Target | Required | Measured (run rel9, that is rel7eco4, unless another run is named) | Source |
 |---|---|---|---|
 | Core clock, slow corner with OCV | 8.695 ns (115 MHz) | setup WNS -0.053 ns in func and BIST (7 endpoints, 0.15 ns in all): the time-of-day adder (5 endpoints), lane 0's FCS patch (-0.002 ns) and lane 1's patch window (-0.00003 ns); recovery passes (open). rel7eco3: -0.067 ns (7 endpoints); rel7 before the ECO: -0.390 ns (19); rel6: -0.404 ns (51) | signoff, slack |
 | Hold | no violation | met, worst +0.030 ns over every mode and corner. rel7 before the ECO: -0.018 ns (3 endpoints); rel6: -0.185 ns (97) | signoff, slack |
@@ -84,25 +93,23 @@ the ECO's clock pass on the routed wires that does
 | Clock tree | port-register skew 0.5 ns, clock-pin slew 150 ps | port-register skew 0.443 ns at slow (lane 1's `u_lane_rx.req_index[1]`, early), clock-pin slew 74 ps at typical; the clocks group passes. rel7eco3: 0.576 ns (256 port registers late) and 264 ps | signoff, clocks |
 | Slew, capacitance | the kit's limits | 23 and 23 pins at slow, on first-pass ECO buffers and their diodes (open). rel7 before the ECO: 99 and 106 | signoff, electrical |
 | Routing, antennas, LVS | clean | clean. rel6: 4 nets over the antenna ratio | signoff, routing, antenna, lvs |
-| DRC | clean, no waiver | rel4 and rel5: 0 markers from the front-end, back-end and well rules, extra rules not finished; rel1: 0 markers, whole deck, no waiver; not run on rel7 | signoff, drc |
+| DRC | clean, no waiver | 0 markers from the whole deck (862 rules), no waiver; the SRAMs are the kit's black boxes, and density was not checked | signoff, drc |
 | TopMetal2 | none in the block | 0 shapes | `make check-tm2` |
 | Gate-level bench, RTL comparison | pass | pass on the synthesized and final netlists; the RTL comparison matches every register | signoff, gatesim, rtl |
-| Mutants | 26 of 30 and 14 of 20 | RTL of rel7 (CI rehearsals of a66bc64 and 9796798): 28 of 30 and 16 of 20, survivors 6 and 22, and 90, 97, 98 and 100 in the control draw | signoff, mutants |
-| Coverage | 90% of lines and branches | RTL of rel7 (CI rehearsals of a66bc64 and 9796798): passed | signoff, coverage |
+| Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 16 of 20, survivors 6 and 22, and 90, 97, 98 and 100 in the control draw | signoff, mutants |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | signoff, coverage |
 
 ## Status
 
-The block is **not signed off**. Closed on rel7eco4 (sign-off without the
-DRC deck, the record, coverage and mutants): the bench, the gate-level
-bench, equivalence, the RTL comparison, crossings, structure, size,
-placement, macros, the power grid, routing, antennas, LVS, parasitics,
-corners, constraints, exceptions, power, the functional drop, the clock
-tree, the die-area goal, hold, the port budgets, both scan modes, and
-every own check.
-Coverage and mutants passed in the CI rehearsal of the same design files.
-The DRC deck's front-end, back-end and well rules found 0 markers on rel5's
-GDS, whose floorplan and grid rel7 shares; its extra rules had not finished
-after more than five hours, and the deck has not been run on rel7.
+The block is **not signed off**. Its figures come from run rel9, `make
+signoff` on a clean clone of commit 31a4093. Later commits keep its
+frozen inputs, which `make frozen` holds from b531408 on. Closed there: the bench, the
+gate-level bench, coverage, mutants, equivalence, the RTL comparison,
+crossings, structure, size, placement, macros, the power grid, routing,
+antennas, the DRC deck, LVS, parasitics, corners, constraints,
+exceptions, power, the functional drop, the clock tree, the goals, hold,
+the port budgets, both scan modes, and every own check. `make handoff` and
+`make handoff-check` pass on the same database.
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -121,10 +128,11 @@ Verilator, Icarus Verilog, OpenROAD and KLayout, with the IHP SG13G2 kit in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | The test command: the frozen inputs, model tests, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, `signoff run --early` on the placed database and the floorplan check |
 | `make place` | Synthesis, floorplan, power grid, scan and placement, with placed timing and a picture |
 | `make layout` | The whole layout flow to the routed, filled and streamed block (`6_final.odb`, `6_final.gds`), with a picture |
-| `make signoff` | `make layout`, then `signoff run signoff/oam.toml --record` and every own check; fails if any fails |
+| `make signoff` | `make frozen`, `make layout` and `make eco`, then `signoff run signoff/oam.toml --record` and every own check; fails if any fails |
+| `make frozen` | Holds the files that `make layout` and `make eco` read to the sums in `flow/frozen.sha256`; `make frozen-bad` shows it failing, and `make frozen-manifest` writes the sums again for a new layout |
 | `make handoff` | The hand-off views in `build/handoff`: GDS, LEF abstract, netlists, SPEF and Liberty at each corner, SDC of each mode, chain and phase definitions |
 | `make handoff-check` | Holds the views to the layout; `make handoff-check-bad` shows it failing |
 | `make own-checks` | The own checks on the final layout: shift simulation, four-state reset simulation, internal gate and BIST-fault checks, floorplan and scan, utilization, hold-buffer area, shift-clock spread, drop at the scan-shift peak, TopMetal2 spacing |
